@@ -105,7 +105,8 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_6_place_repair_timing.odb $(call stam
 	$(TOP_ORFS) do-cts
 
 # Global route with repair, then detailed route and filler cells
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
+$(eval $(call stamp_rule,$(TOP_STAMP)_grt,$(TOP_FLOW)/grt.tcl))
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(call stamp,$(TOP_STAMP)_grt)
 	$(TOP_ORFS) do-5_1_grt
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb

@@ -86,9 +86,12 @@ module rop_ingress #(
     logic skid_clk;
     logic [WIDTH-1:0] skid;
 
+    // The gate opens on in_ready rather than accept, because in_valid comes
+    // straight from the pin and the gate's clock arrives well ahead of the
+    // registers. A beat that is not there lands in an empty skid register.
     rop_clock_gate u_skid_gate (
       .clk(clk),
-      .enable(gate_force || (accept && out_valid && !pop)),
+      .enable(gate_force || (in_ready && out_valid && !pop)),
       .test_enable(scan_en),
       .gated_clk(skid_clk)
     );

@@ -98,9 +98,12 @@ module rop_output_fifo #(
   end
 
   // output register
+  // pix_ready comes straight from the pin, so it selects between loading and
+  // holding at the registers' inputs instead of reaching the gate, whose
+  // clock arrives well ahead of the registers.
   rop_clock_gate u_output_gate (
     .clk(clk),
-    .enable(gate_force || output_load),
+    .enable(gate_force || stored != '0 || push_valid),
     .test_enable(scan_en),
     .gated_clk(output_clk)
   );
@@ -116,7 +119,9 @@ module rop_output_fifo #(
   end
 
   always_ff @(posedge output_clk) begin
-    pix_data <= stored != '0 ? head : push_data;
+    if (output_load) begin
+      pix_data <= stored != '0 ? head : push_data;
+    end
   end
 
   // 64th beat of a tile leaves

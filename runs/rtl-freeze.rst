@@ -21,6 +21,30 @@ The runs since then called for no RTL change:
 - the four surviving mutants (mutants-2) are weaknesses of the bench, not
   of the RTL, and stay listed in runs/runs.rst.
 
+Changes after the freeze
+------------------------
+
+One change, for a reason from a timing report. In top-3's clock tree
+(rebuilt with the renamed nets and timed on lane-2's routed views), the
+worst setup paths at SS started at input pins and ended on clock gate
+enables: ``pix_ready`` into the output register's gate (-55.6 ps) and
+``ex_valid`` into the export skid register's gate (-36.7 ps). The input
+budgets count from the mean register arrival (692 ps), while each gate's
+clock pin sits above its registers' branch (435 ps for the output gate), so
+a pin that reaches a gate enable loses the whole branch delay. Repair can't
+win that back. The change keeps the pins off the gates:
+
+- rop_output_fifo opens the output register's gate whenever a beat is
+  stored or pushed, and ``output_load`` (which holds ``pix_ready``) selects
+  between loading and holding at the registers' inputs;
+- rop_ingress opens the skid register's gate on ``in_ready`` instead of
+  the accepted beat, so that ``in_valid`` doesn't reach it. In a cycle
+  without a beat the skid register takes whatever is on the pins, while
+  its valid flag stays low, which the head logic already ignores.
+
+Neither changes what is seen at the ports. The bench and coverage passed
+on the changed RTL (see rtl-2 in runs.rst).
+
 Outlines
 --------
 

@@ -84,6 +84,10 @@ flat-trial-2  make check-flat-timing with lane-2's 6_final netlist     func SS: 
                                                                        -47.9 ps, lane to lane +39.0 ps; shift
                                                                        SS setup +713.7 ps, hold as in func;
                                                                        sessions of 9 to 12 min, two at a time
+rtl-2         make test on the RTL of rtl-freeze.rst's change after the    all pass: bench 13 of 13 (16 and 16 pixels
+              freeze (output register and skid gates)                  per cycle, latency 7), 100% of lines,
+                                                                       99.55% of branches, mutants 28 of 30 and
+                                                                       18 of 20, 808 s at -j 4
 flat-trial-1  make check-flat-timing-trial: lane-1 at global route     func SS setup +168 ps, hold +5.7 ps; func
               and top-2, ideal clocks, no parasitics                   FF hold -1.1 ps at su_data[0]; shift FF
                                                                        hold -0.8 ps at scan_in[8]

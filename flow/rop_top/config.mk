@@ -48,7 +48,10 @@ export POST_PDN_TCL = $(TOP_FLOW)/check_grid.tcl
 # Placement
 # The stock metric reports take longer than the stages themselves here.
 export SKIP_REPORT_METRICS = 1
-export PLACE_DENSITY = 0.55
+# The stripe has room to spare, and at 0.55 the map decoder, region table
+# and issue logic packed at its west end into a global-route hot spot of
+# 158% (top-3), so the placer spreads them further.
+export PLACE_DENSITY = 0.40
 # The placer's congestion estimate counts the rows of lane pins along the
 # stripe as overflow that the global router then routes without any, and
 # inflating cells against it tripled the placement time.
@@ -64,9 +67,9 @@ export PRE_CTS_TCL = $(TOP_FLOW)/lane_gates.tcl
 export TOP_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/cts.tcl
-# The lanes keep their own margin for flat timing; the top's hold is read
-# as sign-off reads it, with the hold uncertainty already in the SDC.
-export HOLD_SLACK_MARGIN = 5
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt.tcl
 
 # Final report and GDS
 # The platform gives M8 and M9 no resistance, which stops the drop analysis.
