@@ -84,8 +84,8 @@ flat-trial-2  make check-flat-timing with lane-2's 6_final netlist     func SS: 
                                                                        -47.9 ps, lane to lane +39.0 ps; shift
                                                                        SS setup +713.7 ps, hold as in func;
                                                                        sessions of 9 to 12 min, two at a time
-rtl-2         make test on the RTL of rtl-freeze.rst's change after the    all pass: bench 13 of 13 (16 and 16 pixels
-              freeze (output register and skid gates)                  per cycle, latency 7), 100% of lines,
+rtl-2         make test on the RTL after the change that               all pass: bench 13 of 13 (16 and 16 pixels
+              rtl-freeze.rst records (output register and skid gates)  per cycle, latency 7), 100% of lines,
                                                                        99.55% of branches, mutants 28 of 30 and
                                                                        18 of 20, 808 s at -j 4
 flat-trial-1  make check-flat-timing-trial: lane-1 at global route     func SS setup +168 ps, hold +5.7 ps; func
