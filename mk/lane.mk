@@ -25,7 +25,7 @@ LANE_RTL := $(LANE_PROJECT)/rtl/rop_pkg.sv \
             $(LANE_PROJECT)/flow/common/rop_clock_gate.sv
 LANE_SDC := $(LANE_PROJECT)/constraints/rop_lane.sdc
 
-.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-eco lane-final \
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final \
         lane-abstract lane-abstract-early lane-check-floorplan lane-check-slices lane-early lane-clean
 
 lane-synth: $(LANE_RESULTS)/1_synth.odb
@@ -66,16 +66,18 @@ $(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb $(call stamp,lane_cts)
 	$(LANE_ORFS) do-cts
 
 $(eval $(call stamp_rule,lane_route,$(LANE_PROJECT)/flow/rop_lane/grt.tcl))
-$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/4_cts.odb $(call stamp,lane_route)
-	$(LANE_ORFS) do-route
+$(LANE_RESULTS)/5_3_fillcell.odb: $(LANE_RESULTS)/4_cts.odb $(call stamp,lane_route)
+	$(LANE_ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell
 
-# Repair of the routed database on its extracted parasitics, into
-# 5_4_eco.odb beside the flow's stages. The final stage doesn't read it yet:
-# its detailed routing rerouted the whole lane (see runs/lane-routing.rst).
-lane-eco: $(LANE_RESULTS)/5_route.odb
+# The routed lane's threshold-voltage ECO on its extracted parasitics, which
+# writes the database that the final stage reads
+$(eval $(call stamp_rule,lane_vt_eco,$(LANE_PROJECT)/flow/rop_lane/vt_eco.tcl))
+$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_3_fillcell.odb $(call stamp,lane_vt_eco)
 	$(LANE_ORFS) vars
-	set -o pipefail; cd $(FLOW_HOME) && bash -c ". $(LANE_VARS) && openroad -no_splash -exit -threads $(LANE_CORES) \
-	  $(LANE_PROJECT)/flow/rop_lane/eco.tcl" 2>&1 | tee $(LANE_WORK)/logs/asap7/rop_lane/base/5_4_eco.log
+	set -o pipefail; cd $(FLOW_HOME) && bash -c ". $(LANE_VARS) && VT_ECO_INPUT=5_3_fillcell.odb \
+	  VT_ECO_SDC=5_1_grt.sdc VT_ECO_OUTPUT=5_route.odb openroad -no_splash -exit \
+	  -threads $(LANE_CORES) $(LANE_PROJECT)/flow/rop_lane/vt_eco.tcl" 2>&1 \
+	  | tee $(LANE_WORK)/logs/asap7/rop_lane/base/5_4_vt_eco.log
 
 $(LANE_RESULTS)/6_final.odb: $(LANE_RESULTS)/5_route.odb
 	$(LANE_ORFS) do-finish do-gds

@@ -56,13 +56,33 @@ coverage, mutants and the timing-constraint checks):
   sinks of the same decode nets.
 
 The flow estimated +2.5 ps on those paths at global route; the extracted
-wires of the long decode net are slower than the estimate. ``make
-lane-eco`` (flow/rop_lane/eco.tcl) repairs the routed database on its own
-extraction, which read the same -45.6 ps as sign-off; its repair (2
-buffers on slew, 90 cells sized up, 96 hold buffers) reported +5.6 ps of
-setup by the resizer's own estimate, but its detailed routing
-started over the whole lane (375,442 violations at 30% of the first pass)
-and was stopped; the lane's views and GDS are the flow's route.
+wires of the long decode net are slower than the estimate. A first ECO
+repaired the routed database on its own extraction, which read the same
+-45.6 ps as sign-off. Its repair (2 buffers on slew, 90 cells sized up, 96
+hold buffers) reported +5.6 ps of setup by the resizer's own estimate, but
+its detailed routing started over the whole lane. Run again, the router's
+first pass reported 821,535 violations at 80% after 31 minutes, and was
+stopped. That ECO was dropped.
+
+Lane-3 replaces it with a threshold-voltage ECO (flow/rop_lane/vt_eco.tcl),
+which keeps every wire. An LVT cell and its SLVT twin have the same
+outline and pin shapes (the script compares them before each swap), so the
+swap needs no routing. On the extracted parasitics of lane-2's route, two
+rounds took 143 cells on the failing paths to SLVT and one slow net's
+driver a third:
+
+==========================  ==========  ==========
+Lane-2 route, extracted     Before      After
+==========================  ==========  ==========
+Worst setup at SS           -45.6 ps    +19.7 ps
+Setup TNS at SS             -752.4 ps   0
+Worst hold (flow session)   +1.5 ps     +1.5 ps
+Pins over 320 ps at SS      53          53 (worst 333.5 ps)
+==========================  ==========  ==========
+
+The slew misses stay. The two decode nets (90 and 97 sinks, 26 fF of wire)
+are already driven by SLVT BUFx10 cells, so only splitting them would help,
+and that needs routing again.
 
 The second full run (lane-sign-2, recorded in runs/signoff.csv) passed 24
 checks and failed slack and electrical with the same figures. Its other

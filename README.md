@@ -79,7 +79,6 @@ complete mutant score.
     make model                # Murphi models of the merge pipeline, scoreboard and settings transfer
     make lane-place           # lane: synthesis, floorplan, placement (lane-synth, lane-floorplan, ...)
     make lane-cts lane-route lane-final lane-abstract   # lane: clock tree to GDS and its views
-    make lane-eco             # lane: repair on the routed database's own extraction (not yet in the chain)
     make top-placed top-cts top-grt top-route top-final # top: to GDS, merged with the lane's
     make top-timing top-pictures
     make signoff              # both levels to GDS, sign-off of the lane then the top, and every own check
