@@ -74,10 +74,12 @@ $(LANE_RESULTS)/5_3_fillcell.odb: $(LANE_RESULTS)/4_cts.odb $(call stamp,lane_ro
 $(eval $(call stamp_rule,lane_vt_eco,$(LANE_PROJECT)/flow/rop_lane/vt_eco.tcl))
 $(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_3_fillcell.odb $(call stamp,lane_vt_eco)
 	$(LANE_ORFS) vars
-	set -o pipefail; cd $(FLOW_HOME) && bash -c ". $(LANE_VARS) && VT_ECO_INPUT=5_3_fillcell.odb \
-	  VT_ECO_SDC=5_1_grt.sdc VT_ECO_OUTPUT=5_route.odb openroad -no_splash -exit \
-	  -threads $(LANE_CORES) $(LANE_PROJECT)/flow/rop_lane/vt_eco.tcl" 2>&1 \
-	  | tee $(LANE_WORK)/logs/asap7/rop_lane/base/5_4_vt_eco.log
+	set -o pipefail; cd $(FLOW_HOME) && for step in extract swap; do \
+	  bash -c ". $(LANE_VARS) && VT_ECO_STEP=$$step VT_ECO_INPUT=5_3_fillcell.odb \
+	    VT_ECO_SDC=5_1_grt.sdc VT_ECO_OUTPUT=5_route.odb openroad -no_splash -exit \
+	    -threads $(LANE_CORES) $(LANE_PROJECT)/flow/rop_lane/vt_eco.tcl" 2>&1 \
+	    | tee $(LANE_WORK)/logs/asap7/rop_lane/base/5_4_vt_eco_$$step.log || exit 1; \
+	done
 
 $(LANE_RESULTS)/6_final.odb: $(LANE_RESULTS)/5_route.odb
 	$(LANE_ORFS) do-finish do-gds

@@ -14,9 +14,15 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# The extractor reorders the database's wires and drops the router's patch
+# shapes on the way, so it runs in a session of its own that writes only
+# the SPEF, and the swaps start from the routed database again.
 set spef $::env(RESULTS_DIR)/5_4_vt_eco.spef
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
+if {$::env(VT_ECO_STEP) eq "extract"} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  exit
+}
 read_spef $spef
 
 proc summary {label} {
