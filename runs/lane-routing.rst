@@ -84,6 +84,15 @@ The slew misses stay. The two decode nets (90 and 97 sinks, 26 fF of wire)
 are already driven by SLVT BUFx10 cells, so only splitting them would help,
 and that needs routing again.
 
+The first lane-3 database failed sign-off's layout check: five wires, vias
+or pins of the database were missing from the GDS, all on M2. The ECO had
+extracted the parasitics in the session that wrote the database, and the
+extractor reorders each net's wires, which dropped the router's patch
+shapes (``RECT`` in the DEF). The extraction now runs in a session of its
+own that writes only the SPEF. With that, the nets of the ECO's database
+written as DEF match the route's line for line, and only the 144 swapped
+components differ.
+
 The second full run (lane-sign-2, recorded in runs/signoff.csv) passed 24
 checks and failed slack and electrical with the same figures. Its other
 figures: hold +4.3 ps at FF (+18.7 ps at SS), setup +74.4 ps at TT and

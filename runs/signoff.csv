@@ -16,8 +16,8 @@ rop_lane,excepted_endpoints,0
 rop_lane,exceptions,2
 rop_lane,hold_slack_ns,0.004296
 rop_lane,period_ns,0.943
-rop_lane,power_mw,6.91711
-rop_lane,setup_slack_ns,-0.045646
+rop_lane,power_mw,6.92789
+rop_lane,setup_slack_ns,0.020653
 rop_lane,synth_cells,28918
 rop_lane,timed_endpoints,15820
 rop_lane,wire_length_um,193953
