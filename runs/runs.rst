@@ -23,6 +23,9 @@ top-2       top on lane views estimated   placed, repair   -3.27     -5.96      
 lane-2      lane at the frozen outline,   routed, GDS,     -45.6     -752 (sign-  +4.3 at   0         0 after 8     4,401 um2
             RTL 221cd7c, flow a92d32e     views            (sign-    off, SS)     FF                  passes        routed
                                                            off, SS)
+lane-3      lane-2's route with the       routed, GDS,     +20.7     0 (sign-     +4.3 at   0         0 (lane-2's   4,401 um2
+            threshold-voltage ECO         views            (sign-    off, SS)     FF                  route)        routed
+            (144 cells to SLVT)                            off, SS)
 top-3       top on lane-2's clock-tree    global route;    -58.7     -244         -3.9 at   0         -             56,391
             views, flow 29cd6c1           detailed route                          FF                                cells after
                                           running                                                                   the tree
@@ -72,6 +75,13 @@ lane-sign-1   signoff run signoff/rop_lane.toml on lane-2, commit      FAIL: gat
 lane-sign-2   the same after the bench fix, commit 542bc6a, with       FAIL: slack (setup -45.6 ps at SS),
               --record (runs/signoff.csv)                              electrical (slew); 24 pass, gatesim 16 of
                                                                        16, drc, lvs, ir 0.29%, power 6.92 mW
+lane-sign-3   make signoff-lane (--record) on lane-3, commit 062fd0e   24 pass; slack failed only on two stale
+                                                                       pending rows; electrical open (slew, 52
+                                                                       pins at SS, 84 at FF); setup +20.7 ps at
+                                                                       SS, hold +4.3 ps at FF, ir 0.29%
+lane3-checks  make check-reset-lane check-scan-lane check-vt-lane      no unknown output after reset, 4 chains
+              check-lane-utilization lane-check-slices on lane-3       flushed, SLVT 6.92%, utilization 56.17%,
+                                                                       488 of 488 slice registers at 0.000 um
 idle-trial-1  make check-idle-power-trial: lane-2 at global route,     idle 8.13% of 147.8 mW at full load (lanes
               the top placed on lane-2's clock-tree views,             7.67%, top 9.67%); every pin annotated
               placement parasitics
