@@ -57,7 +57,7 @@ registers), then ``ex_valid`` to the skid gate (-37 ps) and the beat gate
 registers spread about 300 ps at SS and 210 ps at FF, so sign-off's clock
 check on port registers is expected to fail.
 
-The congestion map of the global route (doc/images/top_congestion_grt.png)
+The congestion map of the global route (doc/images/top3_congestion_grt.png)
 has one hot spot, 158% of the tracks, at the west end of the stripe beside
 the channel between lane columns 0 and 1; the rest of the stripe and the
 channels show light use.
