@@ -29,6 +29,11 @@ lane-3      lane-2's route with the       routed, GDS,     +20.7     0 (sign-   
 top-3       top on lane-2's clock-tree    global route;    -58.7     -244         -3.9 at   0         -             56,391
             views, flow 29cd6c1           detailed route                          FF                                cells after
                                           running                                                                   the tree
+top-4       top from synthesis with the   global route;    -50.4     -184 (10     -14.9 at  0         -             57,454
+            RTL change of rtl-2, density  detailed route   (sign-    endpoints)   FF                                cells,
+            0.40, own global-route        running          off                                                      8,496 um2
+            adjustments, on lane-2's                       mode)
+            routed views
 ==========  ============================  ===============  ========  ===========  ========  ========  ============  ==========
 
 Lane-2 and top-3 are described in lane-routing.rst and
@@ -113,3 +118,4 @@ Records
 - rtl-freeze.rst: the RTL freeze and both outlines.
 - lane-routing.rst: lane-2 routed to GDS, its sign-off runs and the ECO stage.
 - top-clock-tree.rst: top-3's clock tree and routing.
+- top-routing.rst: top-4, from synthesis to the detailed route.
