@@ -29,11 +29,11 @@ lane-3      lane-2's route with the       routed, GDS,     +20.7     0 (sign-   
 top-3       top on lane-2's clock-tree    global route;    -58.7     -244         -3.9 at   0         -             56,391
             views, flow 29cd6c1           detailed route                          FF                                cells after
                                           running                                                                   the tree
-top-4       top from synthesis with the   global route;    -50.4     -184 (10     -14.9 at  0         -             57,454
-            RTL change of rtl-2, density  detailed route   (sign-    endpoints)   FF                                cells,
-            0.40, own global-route        running          off                                                      8,496 um2
-            adjustments, on lane-2's                       mode)
-            routed views
+top-4       top from synthesis with the   routed, GDS      -161.8    -809 (22     -67.2 at  0         0 after 7     57,454
+            RTL change of rtl-2, density                   (sign-    endpoints,   SS,                 passes        cells,
+            0.40, own global-route                         off, SS)  sign-off)    -51.3 at                          8,496 um2
+            adjustments, on lane-2's                                              FF                                at global
+            routed views                                                                                            route
 ==========  ============================  ===============  ========  ===========  ========  ========  ============  ==========
 
 Lane-2 and top-3 are described in lane-routing.rst and
@@ -87,6 +87,19 @@ lane-sign-3   make signoff-lane (--record) on lane-3, commit 062fd0e   24 pass; 
 lane3-checks  make check-reset-lane check-scan-lane check-vt-lane      no unknown output after reset, 4 chains
               check-lane-utilization lane-check-slices on lane-3       flushed, SLVT 6.92%, utilization 56.17%,
                                                                        488 of 488 slice registers at 0.000 um
+top-sign-4a   signoff run signoff/rop_top.toml -j 8 --record on top-4  stopped in drc (42 of 410 windows after
+              and lane-3, commit c9b4055                               12 minutes); 14 checks passed; structure
+                                                                       and crossings lacked entries; slack,
+                                                                       electrical, ir, equiv and rtl failed
+top4-checks   make check-slices-instances check-scan-top check-vt-top  slices within 0.000 um in all 16 lanes,
+              check-top-channels check-reset-top on top-4 and lane-3   16 chains flushed, SLVT 4.99%, channels
+                                                                       6.048 um, no unknown output after reset
+flat-4        make check-flat-timing on the final netlists and the     func SS setup -164.2 ps, hold -57.5 ps;
+              flow's SPEF of lane-3 and top-4                          func FF hold -41.4 ps (top to lane);
+                                                                       lane to lane met (+281.0 ps setup, +33.3
+                                                                       ps hold at FF); shift SS setup +717.6 ps
+ci-5          .ci/run in a fresh clone of commit b5ad64c, empty HOME,  5 passed, 0 failed, about 24 minutes,
+              with the top's detailed route running beside it          slower than alone
 idle-trial-1  make check-idle-power-trial: lane-2 at global route,     idle 8.13% of 147.8 mW at full load (lanes
               the top placed on lane-2's clock-tree views,             7.67%, top 9.67%); every pin annotated
               placement parasitics

@@ -60,3 +60,69 @@ channel between lane columns 0 and 1 in the south row reads up to 211% at
 its mouth on the stripe (x 92 to 97 um, y 108 to 124 um). That map counts
 a bin's tracks from the guides alone, and the global router, which also
 counts the tracks over the lanes' edges, found no overflow there.
+
+Detailed route and GDS
+----------------------
+
+The router ran from that global route at 11 threads and ended clean after
+two hours (7,256 s for detailed_route, 23 GB at its peak):
+
+=========  =====================
+Pass       Violations after it
+=========  =====================
+0          17,781
+1          2,643
+2          1,692
+3          48
+4, 5       1
+6          0
+=========  =====================
+
+Its first pass left 23% fewer violations than top-3's (23,084). The final
+stage filled the top, extracted it, and merged lane-3's GDS into the top's
+(doc/images/top_routed.png, and doc/images/top_routed_west.png for the
+stripe's west end). The top was placed and routed on lane-2's views and
+signed off with lane-3's. The two lanes share every wire and pin, and the
+threshold-voltage ECO changed only paths inside the lane, so the lane's
+views differ in the arcs through those cells.
+
+Sign-off of the routed top
+--------------------------
+
+The first ``signoff run signoff/rop_top.toml -j 8 --record`` on top-4
+(top-sign-4a) was stopped in drc: after about 12 minutes it had finished 42
+of its 410 windows, which at that rate would take about two hours, longer
+than was left. Its other checks had all ended, with these results:
+
+- passed: lock, design, bench (13 of 13), size, placement, coverage, grid,
+  parasitics, corners, macros, gatesim (18 of 18), power, mutants, lvs;
+- structure and crossings failed for want of entries in the configuration:
+  the interface's unread inputs, the constant ``hresp``, and the crossings
+  between ``clk`` and ``hclk`` and at the reset pins. With those entries,
+  ``--only structure,crossings`` passed (7 of 7 and 5 of 5);
+- slack: setup -161.8 ps at SS, 22 endpoints. The worst are scan inputs,
+  which the functional mode still times with ``scan_en`` held at 0, and the
+  worst of them is the chain hop from lane 15's last scan register, at the
+  east end, to the export skid register at the west edge. Then come
+  ``ex_data`` into the export head register (-79.3 ps, through a net with a
+  787 ps slew) and the lanes' ``px_valid`` into the collect register
+  (-72.6 ps);
+- slack: hold -67.2 ps at SS, -56.4 ps at TT, -51.3 ps at FF, on 2,072 to
+  2,220 endpoints, nearly all ``bank_rd_data`` into the lanes. Each bit
+  passes the top in one input buffer. Its minimum budget of 0 ps counts
+  from the mean register arrival, taken at FF from an export head register
+  at 381 ps, while the lane's pin is clocked at 319 ps and its view adds
+  118 ps of hold behind the pin. The flow's hold repair, on placement and
+  global-route parasitics, found these paths met. Where the estimate and
+  the extraction part by some 60 ps was not traced;
+- electrical: 135 pins over the slew limit at SS, 7 at FF;
+- ir: VSS drops 5.92% (41.4 mV, at the stripe's north edge), against the
+  top's 2.5%; VDD stays within it;
+- equiv: the lanes' ``scan_in[0]`` pins differ from the synthesized
+  netlist, since the chains are stitched through the lanes after synthesis,
+  and ``[[inserted]]`` takes only top ports;
+- rtl: the comparison could not pair 131 RTL registers and 23 netlist
+  registers, which left 905 registers unmatched and 36 scoreboard key
+  registers differing. equiv finds the final netlist equal to the
+  synthesized one and the gate-level bench passes, so the pairing is the
+  likely cause. That was not established.

@@ -7,53 +7,61 @@ quad), then resolves every tile to RGBA8 pixels for the write-back
 compressor. It is built on ASAP7 for 1.06 GHz as sixteen hardened lanes
 (`rop_lane`) inside a control top (`rop_top`).
 
-![Routed lane: M1 grey, M2 blue, M3 red, M4 green, M5 orange, M6 purple](doc/images/lane_routed.png)
+![Routed top: M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7 brown](doc/images/top_routed.png)
 
-The routed lane (run lane-2), drawn from its GDS: the M6 supply straps run
-east-west, and the resolve datapath's wiring fills the middle on M5.
+The routed top (run top-4), drawn from its GDS with the sixteen lanes
+merged in: two rows of eight lanes, the control stripe between them, and
+the top's own north-south wiring on M7. doc/images/lane_routed.png shows
+one lane.
 
 ## Targets and results
 
-This block is not signed off. The RTL is frozen (runs/rtl-freeze.rst). The
-lane is routed and has a complete sign-off run that fails two timing checks;
-the top is routed globally, and its detailed routing was stopped after the
-first pass. The table gives the specification's targets
-against what has been measured, and the run that measured it
-(runs/runs.rst describes each run).
+This block is not signed off. The RTL is frozen (runs/rtl-freeze.rst, with
+one change since for a reason from a timing report). Both levels are routed
+to GDS with no detailed-route violation, and each has a complete sign-off
+run. The lane's run fails only its slew limit on two long decode nets. The
+top's run fails setup, hold, slew, static drop and the two logic
+comparisons. signoff/pending lists each miss with its figure and cause. The
+table gives the specification's targets against what has been measured, and
+the run that measured it (runs/runs.rst describes each run).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sample throughput | at least 16 pixels per cycle | 16.0 | lane-sign-2 |
-| Resolve throughput | at least 16 pixels per cycle | 16.0 | lane-sign-2 |
-| Resolve latency | at most 10 cycles | 7 | lane-sign-2 |
-| Bench runs against the model | every run passes | 11 of 11 items, and 16 of 16 gate-level runs | lane-sign-2 |
-| Mutants caught | 26 of 30, and 14 of 20 in control | lane 2 of 2 items; top 28 of 30, 18 of 20 | lane-sign-2, mutants-2 |
-| Coverage | 90% of lines and branches | 100% of lines, 99.55% of branches | coverage-3 |
-| Lane timing, 0.943 ns | setup and hold slack at least 0 at sign-off, every corner | setup -45.6 ps at SS (35 endpoints; TT +74.4 ps, FF +122.8 ps), output setup -6.8 ps, hold +4.3 ps at FF (open) | lane-sign-2 |
-| Lane clock | port registers near the mean arrival | latency 278 ps, skew 64 ps, port registers within 19.9 ps; sign-off's clocks check passes | lane-sign-2 |
-| Lane slew | at most 320 ps | 53 pins over at SS, 84 at FF, worst 351 ps (open) | lane-sign-2 |
-| Top timing, SS, 0.943 ns | setup and hold slack at least 0 at sign-off | setup -58.7 ps, hold -3.9 ps at global route, placement parasitics (open) | top-3 |
-| Lane routing and GDS | clean | 0 detailed-route violations; sign-off drc, lvs and routing pass | lane-2, lane-sign-2 |
+| Sample throughput | at least 16 pixels per cycle | 16.0 | lane-sign-3, top-sign-4 |
+| Resolve throughput | at least 16 pixels per cycle | 16.0 | lane-sign-3, top-sign-4 |
+| Resolve latency | at most 10 cycles | 7 | lane-sign-3, top-sign-4 |
+| Bench runs against the model | every run passes | lane 11 of 11 items, 16 of 16 gate-level runs; top 13 of 13 items, 18 of 18 gate-level runs | lane-sign-3, top-sign-4 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | lane 2 of 2 items; top 28 of 30, 18 of 20 | lane-sign-3, rtl-2 |
+| Coverage | 90% of lines and branches | 100% of lines, 99.55% of branches | rtl-2 |
+| Lane timing, 0.943 ns | setup and hold slack at least 0 at sign-off, every corner | setup +20.7 ps at SS (TT +90.5 ps, FF +131.3 ps), hold +4.3 ps at FF | lane-sign-3 |
+| Lane clock | port registers near the mean arrival | latency 278 ps, skew 64 ps, port registers within 19.9 ps; sign-off's clocks check passes | lane-sign-3 |
+| Lane slew | at most 320 ps | 52 pins over at SS, 55 at TT, 84 at FF, worst 352 ps (open) | lane-sign-3 |
+| Top timing, 0.943 ns | setup and hold slack at least 0 at sign-off, every corner | setup -161.8 ps at SS (22 endpoints); hold -67.2 ps at SS, -51.3 ps at FF (2,072 to 2,220 endpoints, the bank read data into the lanes) (open) | top-sign-4 |
+| Top slew | at most 320 ps | 135 pins over at SS, 7 at FF, worst 787 ps (open) | top-sign-4 |
+| Routing and GDS | clean | lane 0 and top 0 detailed-route violations; lvs passes at both levels, drc and routing in the lane | lane-2, lane-sign-3, top-4, top-sign-4 |
 | Lane cells | about 21,000 planned, 42,000 locked | 28,918 at synthesis, 32,013 routed | lane-2 |
-| Top cells, own | about 18,000 planned, 36,000 locked | 38,975 at synthesis, 56,391 after the clock tree | top-1, top-3 |
-| Lane utilization | 58% | 56.17% routed | lane-2 |
-| Channels between lanes | at most 12 um | 6.048 um | top-3 |
-| SLVT share | at most 25% at each level | lane 6.47% (routed), top 5.44% (global route) | lane-2, top-3 |
-| Scan chains | 4 a lane, 16 at the top, all flushed | lane 4 routed (933 to 934 flops); top 16 at global route with the routed lanes (4,334 to 4,808 flops a chain) | lane-2, top-3 |
-| No unknown control output after reset | none | lane 0 of 3 on the routed netlist; top 0 of 53 (RTL) | lane-2, checks-2 |
-| Bit-slice placement | within 2 um of slot after routing | 488 of 488 at 0.000 um in the routed lane | lane-2 |
-| Static IR drop | 0.5% lane, 2.5% top | lane 0.29% (2.0 mV); top not measured | lane-sign-2 |
-| Lane power, full-load window | none | 6.92 mW at TT | lane-sign-2 |
-| Idle power | at most 15% of full load | 9.80% (13.7 of 139.9 mW; lanes 7.68%, top 18.77%) on lane-2's routed netlist and top-3's global-route netlist with placement parasitics; not yet on the top's final netlist | idle-trial-2 |
-| Flat timing across both levels | met | trial on lane-2 routed and top-3 at global route: setup -125.7 ps at SS, hold -91.0 ps at FF across the lane outputs; lane-to-lane exchange met (open) | flat-trial-2 |
+| Top cells, own | about 18,000 planned, 36,000 locked | 57,454 after global route, with 7,581 hold delay cells; sign-off's size check passes | top-4, top-sign-4 |
+| Lane utilization | 58% | 56.17% routed | lane3-checks |
+| Channels between lanes | at most 12 um | 6.048 um | top4-checks |
+| SLVT share | at most 25% at each level | lane 6.92%, top 4.99% (both routed) | lane3-checks, top4-checks |
+| Scan chains | 4 a lane, 16 at the top, all flushed | lane 4 routed; top 16 on the routed top with the routed lanes | lane3-checks, top4-checks |
+| No unknown control output after reset | none | lane 0 of 3 on the routed netlist; top 0 of 53 (RTL) | lane3-checks, top4-checks |
+| Bit-slice placement | within 2 um of slot after routing | 488 of 488 registers at 0.000 um in every one of the 16 lane instances | top4-checks |
+| Static IR drop | 0.5% lane, 2.5% top | lane 0.29% (2.0 mV); top VDD within limit, VSS 5.92% (41.4 mV) (open) | lane-sign-3, top-sign-4 |
+| Lane power, full-load window | none | 6.93 mW at TT | lane-sign-3 |
+| Idle power | at most 15% of full load | 9.80% (13.7 of 139.9 mW) on lane-2's routed netlist and top-3's global route; the final netlists' run is in top4-checks | idle-trial-2 |
+| Flat timing across both levels | met | func SS setup -164.2 ps (lane 15's last scan register into a west-edge scan input), hold -57.5 ps at SS and -41.4 ps at FF (top into lanes); lane-to-lane exchange met (setup +281.0 ps, hold +33.3 ps at FF) (open) | flat-4 |
 
-What is open: the lane's setup and slew misses on one long decode net
-(runs/lane-routing.rst), the top's detailed routing (23,084 violations
-after its first pass, run top-3), GDS and sign-off run,
-the top's clock-gate enable paths and register spread
-(runs/top-clock-tree.rst), and the own checks that need both routed
-levels (flat timing, idle power on the final netlists, slices in every
-lane instance). signoff/pending lists every miss measured so far.
+What is open: the top's setup misses, which are scan inputs that the
+functional mode still times (a chain hop from the east end to the west
+edge) and two port paths; its hold misses, where the bank read data passes
+the top in one buffer and reaches lane registers that clock after the mean
+arrival that its budget counts from; its slew misses and the drop on VSS;
+the logic comparisons, where the chains stitched through the lanes after
+synthesis differ from the synthesized netlist and synthesis renamed or
+merged registers that the RTL comparison can't pair; and the lane's slew
+on its decode nets. The top was built on lane-2's views and signed off with
+lane-3's, which differ only inside the lane (runs/top-routing.rst).
 
 ## Tools
 
