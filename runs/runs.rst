@@ -98,6 +98,9 @@ flat-4        make check-flat-timing on the final netlists and the     func SS s
               flow's SPEF of lane-3 and top-4                          func FF hold -41.4 ps (top to lane);
                                                                        lane to lane met (+281.0 ps setup, +33.3
                                                                        ps hold at FF); shift SS setup +717.6 ps
+idle-4        make check-idle-power on the final netlists and the      idle 9.21% of 142.0 mW (lanes 7.53% of
+              flow's SPEF of lane-3 and top-4                          114.8 mW, top 16.29% of 27.2 mW); every
+                                                                       pin annotated; 1,140 s
 ci-5          .ci/run in a fresh clone of commit b5ad64c, empty HOME,  5 passed, 0 failed, about 24 minutes,
               with the top's detailed route running beside it          slower than alone
 idle-trial-1  make check-idle-power-trial: lane-2 at global route,     idle 8.13% of 147.8 mW at full load (lanes

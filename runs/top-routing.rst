@@ -126,3 +126,25 @@ than was left. Its other checks had all ended, with these results:
   registers differing. equiv finds the final netlist equal to the
   synthesized one and the gate-level bench passes, so the pairing is the
   likely cause. That was not established.
+
+Project checks on the routed top
+--------------------------------
+
+Each ran on top-4's final database or netlist with lane-3's in every lane
+instance:
+
+- check-slices-instances: every resolve pipeline register within 0.000 um
+  of its slot in all sixteen lanes;
+- check-scan-top: all 16 chains flushed through the routed netlists;
+- check-vt-top: SLVT 4.99% of the top's cells; check-top-channels:
+  6.048 um; check-reset-top: no control output unknown after reset;
+- check-idle-power (idle-4): 9.21% of full load, 13.08 of 142.02 mW (the
+  lanes 7.53% of 114.80 mW, the top 16.29% of 27.22 mW), with every pin
+  annotated from the workload's idle and full-load windows. No clock gate
+  passes more than 1% of the clock's edges in the idle window;
+- check-flat-timing (flat-4), both netlists with the flow's SPEF of each
+  level: at SS in func mode setup -164.2 ps (TNS -18.4 ns), the same scan
+  hop as sign-off's worst, and hold -57.5 ps; at FF hold -41.4 ps, from the
+  slices' lane reset registers into the lanes' ``px_valid``. The exchange
+  between neighbouring lanes meets (setup +281.0 ps at SS, hold +33.3 ps at
+  FF). Shift mode has +717.6 ps of setup at SS and the same hold misses.

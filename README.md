@@ -49,7 +49,7 @@ the run that measured it (runs/runs.rst describes each run).
 | Bit-slice placement | within 2 um of slot after routing | 488 of 488 registers at 0.000 um in every one of the 16 lane instances | top4-checks |
 | Static IR drop | 0.5% lane, 2.5% top | lane 0.29% (2.0 mV); top VDD within limit, VSS 5.92% (41.4 mV) (open) | lane-sign-3, top-sign-4 |
 | Lane power, full-load window | none | 6.93 mW at TT | lane-sign-3 |
-| Idle power | at most 15% of full load | 9.80% (13.7 of 139.9 mW) on lane-2's routed netlist and top-3's global route; the final netlists' run is in top4-checks | idle-trial-2 |
+| Idle power | at most 15% of full load | 9.21% (13.08 of 142.02 mW; lanes 7.53%, top 16.29%) on the final netlists with the flow's SPEF, every pin annotated | idle-4 |
 | Flat timing across both levels | met | func SS setup -164.2 ps (lane 15's last scan register into a west-edge scan input), hold -57.5 ps at SS and -41.4 ps at FF (top into lanes); lane-to-lane exchange met (setup +281.0 ps, hold +33.3 ps at FF) (open) | flat-4 |
 
 What is open: the top's setup misses, which are scan inputs that the
