@@ -58,6 +58,14 @@ set_input_delay {*}$core -min 0 $bank_inputs
 set_output_delay {*}$core -max 330 $bank_outputs
 set_output_delay {*}$core -min 0 $bank_outputs
 
+# The bank read data crosses the top through one buffer into the lanes. In
+# top-4 sign-off's extracted timing found these inputs up to 67 ps short of
+# hold (SS) where the flow's estimate found them met, so the flow repairs
+# them against a budget 80 ps earlier.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set_input_delay {*}$core -min -80 $bank_inputs
+}
+
 # Resolved pixels, east edge
 set_input_delay {*}$core -max 425 [get_ports pix_ready]
 set_input_delay {*}$core -min 0 [get_ports pix_ready]
@@ -65,16 +73,16 @@ set pixel_outputs [get_ports {pix_valid pix_data[*]}]
 set_output_delay {*}$core -max 425 $pixel_outputs
 set_output_delay {*}$core -min 0 $pixel_outputs
 
-# Scan chains, west edge; chain 0 starts with the hclk flops
-set core_scan_inputs [get_ports {scan_in[15] scan_in[14] scan_in[13] scan_in[12] scan_in[11]
-  scan_in[10] scan_in[9] scan_in[8] scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3]
-  scan_in[2] scan_in[1]}]
-set_input_delay {*}$core -max 380 $core_scan_inputs
-set_input_delay {*}$core -min 0 $core_scan_inputs
-set_input_delay {*}$fabric -max 380 [get_ports {scan_in[0]}]
-set_input_delay {*}$fabric -min 0 [get_ports {scan_in[0]}]
-set_output_delay {*}$core -max 380 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# Scan chains, west edge; chain 0 ends with the hclk flops
+set core_scan_outputs [get_ports {scan_out[15] scan_out[14] scan_out[13] scan_out[12] scan_out[11]
+  scan_out[10] scan_out[9] scan_out[8] scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3]
+  scan_out[2] scan_out[1]}]
+set_input_delay {*}$core -max 380 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max 380 $core_scan_outputs
+set_output_delay {*}$core -min 0 $core_scan_outputs
+set_output_delay {*}$fabric -max 380 [get_ports {scan_out[0]}]
+set_output_delay {*}$fabric -min 0 [get_ports {scan_out[0]}]
 
 # AHB-Lite, west edge, half the fabric period
 set ahb_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hready hwdata[*]}]

@@ -34,18 +34,18 @@ set core [at_mean_arrival clk]
 set fabric [at_mean_arrival hclk]
 
 # Core ports
-set core_inputs [get_ports {ex_valid ex_data[*] su_valid su_data[*] bank_rd_data[*] pix_ready
-  scan_in[15] scan_in[14] scan_in[13] scan_in[12] scan_in[11] scan_in[10] scan_in[9] scan_in[8]
-  scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1]}]
-set core_outputs [get_ports {ex_ready su_ready bank_rd_en[*] bank_rd_addr[*] bank_wr_en[*] bank_wr_addr[*] bank_wr_data[*] bank_wr_mask[*] pix_valid pix_data[*] scan_out[*]}]
+set core_inputs [get_ports {ex_valid ex_data[*] su_valid su_data[*] bank_rd_data[*] pix_ready scan_in[*]}]
+set core_outputs [get_ports {ex_ready su_ready bank_rd_en[*] bank_rd_addr[*] bank_wr_en[*] bank_wr_addr[*] bank_wr_data[*] bank_wr_mask[*] pix_valid pix_data[*]
+  scan_out[15] scan_out[14] scan_out[13] scan_out[12] scan_out[11] scan_out[10] scan_out[9] scan_out[8]
+  scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1]}]
 set_input_delay {*}$core -max 3000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max 3000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
-# Fabric ports: AHB-Lite, and scan chain 0, which starts with the hclk flops
-set fabric_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hready hwdata[*] scan_in[0]}]
-set fabric_outputs [get_ports {hrdata[*] hreadyout hresp}]
+# Fabric ports: AHB-Lite, and scan chain 0, which ends with the hclk flops
+set fabric_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hready hwdata[*]}]
+set fabric_outputs [get_ports {hrdata[*] hreadyout hresp scan_out[0]}]
 set_input_delay {*}$fabric -max 3000 $fabric_inputs
 set_input_delay {*}$fabric -min 0 $fabric_inputs
 set_output_delay {*}$fabric -max 3000 $fabric_outputs

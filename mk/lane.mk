@@ -83,6 +83,7 @@ $(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_3_fillcell.odb $(call stamp,lane_
 
 $(LANE_RESULTS)/6_final.odb: $(LANE_RESULTS)/5_route.odb
 	$(LANE_ORFS) do-finish do-gds
+$(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/6_final.odb ;
 
 # Abstract: the LEF and one Liberty view a corner, each corner in a session
 # of its own

@@ -19,16 +19,20 @@ TOP_STAMP := $(if $(filter $(TOP_PROJECT)/build/rop_top,$(TOP_WORK)),top,top_$(n
 # Settings to try without editing the configuration: TOP_ORFS_ARGS='PLACE_DENSITY=0.6'
 TOP_ORFS_ARGS ?=
 
-# Lane views: the lane's abstract once its flow has written it, else a
-# placeholder of the planned size
-LANE_VIEWS ?= $(TOP_PROJECT)/build/rop_lane/results/asap7/rop_lane/base
+# Lane views: the top is built on the lane's clock-tree views, which need
+# only the lane's placement and clock tree, so that the lane's routing and
+# the top's flow run side by side; sign-off reads the routed lane's views.
+# The lane's pins and outline are fixed by its floorplan, so both LEFs
+# match. TOP_LANE_VIEWS=placeholder builds on a placeholder of the planned
+# size instead (continuous integration, which doesn't build the lane's tree).
+TOP_LANE_VIEWS ?= early
 LANE_EARLY_VIEWS ?= $(TOP_PROJECT)/build/rop_lane/views_cts
-ifneq ($(wildcard $(LANE_VIEWS)/rop_lane.lef),)
-TOP_LANE_DIR := $(LANE_VIEWS)
-else ifneq ($(wildcard $(LANE_EARLY_VIEWS)/rop_lane.lef),)
-TOP_LANE_DIR := $(LANE_EARLY_VIEWS)
-else
+ifeq ($(TOP_LANE_VIEWS),placeholder)
 TOP_LANE_DIR := $(TOP_WORK)/lane_placeholder
+else
+TOP_LANE_DIR := $(LANE_EARLY_VIEWS)
+$(LANE_EARLY_VIEWS)/rop_lane_slow.lib $(LANE_EARLY_VIEWS)/rop_lane_fast.lib \
+$(LANE_EARLY_VIEWS)/rop_lane_typical.lib: $(LANE_EARLY_VIEWS)/rop_lane.lef
 endif
 TOP_LANE_FILES := $(TOP_LANE_DIR)/rop_lane.lef $(TOP_LANE_DIR)/rop_lane_slow.lib \
                   $(TOP_LANE_DIR)/rop_lane_fast.lib $(TOP_LANE_DIR)/rop_lane_typical.lib
@@ -114,7 +118,8 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 
 # Final: metal fill, the final report with extracted parasitics, and
 # the GDS merged with the lane's
-$(eval $(call stamp_rule,$(TOP_STAMP)_final,$(TOP_FLOW)/layer_rc.tcl $(wildcard $(LANE_GDS))))
+$(eval $(call stamp_rule,$(TOP_STAMP)_final,$(TOP_FLOW)/layer_rc.tcl $(LANE_GDS)))
+$(call stamp,$(TOP_STAMP)_final): $(LANE_GDS)
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(call stamp,$(TOP_STAMP)_final)
 	$(TOP_ORFS) do-finish do-gds
 

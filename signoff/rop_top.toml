@@ -35,7 +35,7 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 [[allow]]
 what = "latch"
 names = ["scan_lockup"]
-reason = "chain 0 runs from the hclk registers into the clk registers, and the latch holds the last hclk bit for half a cycle so that shift has no hold race between the two trees"
+reason = "chain 0 runs from the clk registers into the hclk registers, and the latch holds the last clk bit for half a cycle so that shift has no hold race between the two trees"
 
 # Inputs that the interface leaves unread (doc/interface.rst): the zero
 # header bits of each export quad, the setup packet's zero field, the byte

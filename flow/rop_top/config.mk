@@ -71,6 +71,18 @@ export POST_CTS_TCL = $(TOP_FLOW)/cts.tcl
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt.tcl
 
+# Repair
+# Sign-off's extraction read 135 pins of top-4 over the 320 ps slew limit
+# at SS that the flow's estimate had within it, so repair aims 20% lower.
+export SLEW_MARGIN = 20
+# The same extraction read the worst top paths 45 to 110 ps slower than the
+# global route's estimate, so setup repair keeps 50 ps in hand.
+export SETUP_SLACK_MARGIN = 50
+# It also read hold up to 67 ps short at the lanes' pins where the flow's
+# estimate had its 10 ps in hand. The bank inputs get a budget of their own
+# in the SDC, and the other paths into and out of the lanes this margin.
+export HOLD_SLACK_MARGIN = 40
+
 # Final report and GDS
 # The platform gives M8 and M9 no resistance, which stops the drop analysis.
 LANE_GDS ?= $(PROJECT)/build/rop_lane/results/asap7/rop_lane/base/6_final.gds

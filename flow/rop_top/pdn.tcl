@@ -29,5 +29,5 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Lanes: their M6 supply pins meet the M7 straps
 define_pdn_grid -name lanes -macro -cells rop_lane -voltage_domains CORE \
-  -halo {0.864 0.54 0.864 0.54}
+  -halo {0.864 0.27 0.864 0.27}
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078

@@ -107,17 +107,6 @@ proc remove_dangling {block net keep} {
   }
 }
 
-# The net behind a scan input's port buffer
-proc port_source {block name} {
-  set net [[$block findBTerm $name] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      return [[[$iterm getInst] findITerm Y] getNet]
-    }
-  }
-  return $net
-}
-
 # The pin that drives a scan output's port: its buffer's input, else the port
 proc port_target {block name} {
   set bterm [$block findBTerm $name]
@@ -176,52 +165,8 @@ dict for {name flop} $flops {
   }
 }
 
-# Ends of each chain: the free flops nearest its scan input and scan output,
-# so that the long way to and from a far lane runs between flops and not
-# from or to a port
-proc nearest {flops point} {
-  set best 0
-  set best_distance ""
-  for {set index 0} {$index < [llength $flops]} {incr index} {
-    lassign [lindex $flops $index] name x y
-    set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
-    if {$best_distance eq "" || $distance < $best_distance} {
-      set best $index
-      set best_distance $distance
-    }
-  }
-  return $best
-}
-
-proc pin_centre {block name} {
-  set box [[$block findBTerm $name] getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-set ends {}
-set others {}
-foreach flop $core_flops {
-  if {[string match *sync.stage1* [lindex $flop 0]]} {
-    lappend others $flop
-  } else {
-    lappend ends $flop
-  }
-}
-set ends [lsort -integer -index 1 $ends]
-set others [concat $others [lrange $ends 256 end]]
-set ends [lrange $ends 0 255]
-set heads [dict create]
-set tails [dict create]
-for {set chain 0} {$chain < 16} {incr chain} {
-  foreach {kind port} [list heads $::env(SCAN_IN_PORT) tails $::env(SCAN_OUT_PORT)] {
-    set index [nearest $ends [pin_centre $block "$port\[$chain\]"]]
-    dict set $kind $chain [lindex $ends $index]
-    set ends [lreplace $ends $index $index]
-  }
-}
-set core_flops [concat $others $ends]
-
-# Core shares: eight columns by x, each split by y between its two lanes
+# Core shares: eight columns by x, each split by y between its two lanes,
+# and ordered away from its lane
 set core_flops [lsort -integer -index 1 $core_flops]
 set total [llength $core_flops]
 set shares [dict create]
@@ -229,46 +174,39 @@ for {set column 0} {$column < 8} {incr column} {
   set strip [lrange $core_flops [expr {$column * $total / 8}] [expr {($column + 1) * $total / 8 - 1}]]
   set strip [lsort -integer -index 2 $strip]
   set half [expr {[llength $strip] / 2}]
-  dict set shares [expr {$column + 8}] [scan_order [lrange $strip 0 [expr {$half - 1}]] $band south]
-  dict set shares $column [scan_order [lrange $strip $half end] $band north]
+  dict set shares [expr {$column + 8}] [scan_order [lrange $strip 0 [expr {$half - 1}]] $band north]
+  dict set shares $column [scan_order [lrange $strip $half end] $band south]
 }
 
-# Chain i: scan_in[i], its head flop, a share of the top's flops, lane i,
-# whose four chains the RTL joins, its tail flop, then scan_out[i]
+# Chain i: scan_in[i] into lane i, as the RTL joins them, then the top's
+# share after the lane's four chains, then scan_out[i]. The lanes' scan
+# inputs keep their drivers from synthesis, so that only the top's own
+# registers and the scan outputs change.
 for {set chain 0} {$chain < 16} {incr chain} {
   set lane [dict get $lanes $chain]
-  set lane_pin [$lane findITerm "$::env(SCAN_IN_PORT)\[0\]"]
-  set source [port_source $block "$::env(SCAN_IN_PORT)\[$chain\]"]
-  set old [$lane_pin getNet]
-  $lane_pin disconnect
-  remove_dangling $block $old $source
-
-  # The hclk flops lead chain 0 and hand over through a lockup latch on hclk
-  if {$chain == 0 && [llength $fabric_flops]} {
-    set order [with_second_stages [scan_order $fabric_flops $band north] $seconds]
-    set source [thread $block $order $source]
-    set latch [odb::dbInst_create $block $latch_master scan_lockup]
-    [$latch findITerm D] connect $source
-    [$latch findITerm CLK] connect [[$block findBTerm hclk] getNet]
-    set source [odb::dbNet_create $block scan_lockup_q]
-    [$latch findITerm Q] connect $source
-    set last [[$block findInst [lindex [lindex $order end] 0]] getBBox]
-    $latch setLocation [$last xMin] [$last yMin]
-    $latch setPlacementStatus PLACED
-    puts "Scan chain 0: [llength $order] hclk flops and a lockup latch"
-  }
-
-  set order [with_second_stages [concat [list [dict get $heads $chain]] [dict get $shares $chain]] $seconds]
-  set source [thread $block $order $source]
-  $lane_pin connect $source
-
-  # The lane's last chain now ends on the tail flop, which drives the port
   set lane_output [[$lane findITerm "$::env(SCAN_OUT_PORT)\[3\]"] getNet]
   set target [port_target $block "$::env(SCAN_OUT_PORT)\[$chain\]"]
   set old [$target getNet]
   $target disconnect
   remove_dangling $block $old $lane_output
-  set source [thread $block [list [dict get $tails $chain]] $lane_output]
+
+  set order [with_second_stages [dict get $shares $chain] $seconds]
+  set source [thread $block $order $lane_output]
+
+  # The hclk flops end chain 0, behind a lockup latch on clk
+  if {$chain == 0 && [llength $fabric_flops]} {
+    set latch [odb::dbInst_create $block $latch_master scan_lockup]
+    [$latch findITerm D] connect $source
+    [$latch findITerm CLK] connect [[$block findBTerm clk] getNet]
+    set last [[$block findInst [lindex [lindex $order end] 0]] getBBox]
+    $latch setLocation [$last xMin] [$last yMin]
+    $latch setPlacementStatus PLACED
+    set source [odb::dbNet_create $block scan_lockup_q]
+    [$latch findITerm Q] connect $source
+    set fabric_order [with_second_stages [scan_order $fabric_flops $band north] $seconds]
+    set source [thread $block $fabric_order $source]
+    puts "Scan chain 0: a lockup latch and [llength $fabric_order] hclk flops at its end"
+  }
   $target connect $source
-  puts "Scan chain $chain: [llength $order] flops, lane $chain, a tail flop"
+  puts "Scan chain $chain: lane $chain, then [llength $order] flops"
 }
