@@ -31,6 +31,13 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   # reset bypass, which no sign-off mode times, since each holds test mode
   # or the reset.
   set_false_path -from [get_ports hresetn] -to [all_outputs]
+
+  # Sign-off's extraction of top-4 found paths into the lanes up to 67 ps
+  # short of hold where the flow's estimate found them met, so the flow
+  # repairs them against 80 ps of hold uncertainty at the lanes' clock pins.
+  set lane_clocks [get_pins -of_objects [get_cells * -filter "ref_name == rop_lane"] \
+    -filter "direction == input && name == clk"]
+  set_clock_uncertainty -hold 80 $lane_clocks
 }
 
 # Drivers and loads
@@ -57,14 +64,6 @@ set_input_delay {*}$core -max 330 $bank_inputs
 set_input_delay {*}$core -min 0 $bank_inputs
 set_output_delay {*}$core -max 330 $bank_outputs
 set_output_delay {*}$core -min 0 $bank_outputs
-
-# The bank read data crosses the top through one buffer into the lanes. In
-# top-4 sign-off's extracted timing found these inputs up to 67 ps short of
-# hold (SS) where the flow's estimate found them met, so the flow repairs
-# them against a budget 80 ps earlier.
-if {![info exists ::env(SIGNOFF_MODE)]} {
-  set_input_delay {*}$core -min -80 $bank_inputs
-}
 
 # Resolved pixels, east edge
 set_input_delay {*}$core -max 425 [get_ports pix_ready]

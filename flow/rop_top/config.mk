@@ -78,10 +78,6 @@ export SLEW_MARGIN = 20
 # The same extraction read the worst top paths 45 to 110 ps slower than the
 # global route's estimate, so setup repair keeps 50 ps in hand.
 export SETUP_SLACK_MARGIN = 50
-# It also read hold up to 67 ps short at the lanes' pins where the flow's
-# estimate had its 10 ps in hand. The bank inputs get a budget of their own
-# in the SDC, and the other paths into and out of the lanes this margin.
-export HOLD_SLACK_MARGIN = 40
 
 # Final report and GDS
 # The platform gives M8 and M9 no resistance, which stops the drop analysis.

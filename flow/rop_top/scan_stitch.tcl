@@ -165,6 +165,34 @@ dict for {name flop} $flops {
   }
 }
 
+# Tails: the free flop nearest each scan output, so that the long way back
+# from the lane's column to the west edge runs between flops and the port
+# path stays short
+proc pin_centre {block name} {
+  set box [[$block findBTerm $name] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set tails [dict create]
+for {set chain 0} {$chain < 16} {incr chain} {
+  lassign [pin_centre $block "$::env(SCAN_OUT_PORT)\[$chain\]"] port_x port_y
+  set best ""
+  set best_distance ""
+  for {set index 0} {$index < [llength $core_flops]} {incr index} {
+    lassign [lindex $core_flops $index] name x y
+    if {[string match *sync.stage1* $name]} {
+      continue
+    }
+    set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+  }
+  dict set tails $chain [lindex $core_flops $best]
+  set core_flops [lreplace $core_flops $best $best]
+}
+
 # Core shares: eight columns by x, each split by y between its two lanes,
 # and ordered away from its lane
 set core_flops [lsort -integer -index 1 $core_flops]
@@ -179,7 +207,7 @@ for {set column 0} {$column < 8} {incr column} {
 }
 
 # Chain i: scan_in[i] into lane i, as the RTL joins them, then the top's
-# share after the lane's four chains, then scan_out[i]. The lanes' scan
+# share after the lane's four chains, its tail flop, then scan_out[i]. The lanes' scan
 # inputs keep their drivers from synthesis, so that only the top's own
 # registers and the scan outputs change.
 for {set chain 0} {$chain < 16} {incr chain} {
@@ -190,7 +218,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
   $target disconnect
   remove_dangling $block $old $lane_output
 
-  set order [with_second_stages [dict get $shares $chain] $seconds]
+  set order [with_second_stages [concat [dict get $shares $chain] [list [dict get $tails $chain]]] $seconds]
   set source [thread $block $order $lane_output]
 
   # The hclk flops end chain 0, behind a lockup latch on clk
@@ -208,5 +236,5 @@ for {set chain 0} {$chain < 16} {incr chain} {
     puts "Scan chain 0: a lockup latch and [llength $fabric_order] hclk flops at its end"
   }
   $target connect $source
-  puts "Scan chain $chain: lane $chain, then [llength $order] flops"
+  puts "Scan chain $chain: lane $chain, then [llength $order] flops with the tail"
 }
