@@ -34,6 +34,18 @@ top-4       top from synthesis with the   routed, GDS      -161.8    -809 (22   
             0.40, own global-route                         off, SS)  sign-off)    -51.3 at                          8,496 um2
             adjustments, on lane-2's                                              FF                                at global
             routed views                                                                                            route
+lane-5      lane-3 rebuilt from an empty  routed, GDS,     +20.7     0 (sign-     +4.3 at   0         0 after the   4,401 um2
+            build folder, commit f54458f, views            (sign-    off, SS)     FF                  same 8        routed
+            8 threads: every stage                         off, SS)                                   passes as
+            repeats lane-2 and lane-3                                                                 lane-2
+top-5       top from synthesis on the     routed, GDS      -122.8    -549 (14     -24.6 at  0         0 after 5     63,074
+            lane's clock-tree views,                       (sign-    endpoints,   FF, -12.3           passes        cells,
+            flow e4fa8b7, route at 10                      off, SS)  sign-off)    at SS                             9,067 um2
+            threads                                                                                                 at global
+                                                                                                                    route
+top-6       commit e4fa8b7 with the       global route,    -42.5     -           -147 at   0         -             -
+            chains stitched head flop,    stopped          (flow)    (flow)      a scan
+            lane, share, tail flop                                               input
 ==========  ============================  ===============  ========  ===========  ========  ========  ============  ==========
 
 Lane-2 and top-3 are described in lane-routing.rst and
@@ -84,6 +96,13 @@ lane-sign-3   make signoff-lane (--record) on lane-3, commit 062fd0e   24 pass; 
                                                                        pending rows; electrical open (slew, 52
                                                                        pins at SS, 84 at FF); setup +20.7 ps at
                                                                        SS, hold +4.3 ps at FF, ir 0.29%
+lane-sign-5   make signoff-lane (--record) on lane-5, commit f54458f   SIGNOFF OPEN: 25 pass, electrical open (52
+                                                                       pins over the slew limit at SS, 84 at FF);
+                                                                       every figure and runs/signoff.csv as in
+                                                                       lane-sign-3; mutants ran to the end
+lane5-checks  make check-reset-lane check-scan-lane check-vt-lane      as lane3-checks: no unknown output, 4
+              check-lane-utilization lane-check-slices on lane-5       chains flushed, SLVT 6.92%, 56.17%, 488
+                                                                       slice registers at 0.000 um
 lane3-checks  make check-reset-lane check-scan-lane check-vt-lane      no unknown output after reset, 4 chains
               check-lane-utilization lane-check-slices on lane-3       flushed, SLVT 6.92%, utilization 56.17%,
                                                                        488 of 488 slice registers at 0.000 um
@@ -101,6 +120,8 @@ flat-4        make check-flat-timing on the final netlists and the     func SS s
 idle-4        make check-idle-power on the final netlists and the      idle 9.21% of 142.0 mW (lanes 7.53% of
               flow's SPEF of lane-3 and top-4                          114.8 mW, top 16.29% of 27.2 mW); every
                                                                        pin annotated; 1,140 s
+ci-6          .ci/run in a fresh clone of commit f54458f, empty HOME,  5 passed, 0 failed, 21 minutes, beside
+              with the top's detailed route running beside it          the top's detailed route
 ci-5          .ci/run in a fresh clone of commit b5ad64c, empty HOME,  5 passed, 0 failed, about 24 minutes,
               with the top's detailed route running beside it          slower than alone
 idle-trial-1  make check-idle-power-trial: lane-2 at global route,     idle 8.13% of 147.8 mW at full load (lanes
@@ -135,3 +156,5 @@ Records
 - lane-routing.rst: lane-2 routed to GDS, its sign-off runs and the ECO stage.
 - top-clock-tree.rst: top-3's clock tree and routing.
 - top-routing.rst: top-4, from synthesis to the detailed route.
+- top-rebuild.rst: lane-5 and top-5, rebuilt from an empty build folder
+  with the top on the lane's clock-tree views, and the trial top-6.

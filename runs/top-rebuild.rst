@@ -1,0 +1,134 @@
+Top rebuild
+===========
+
+Run top-5 rebuilds the top from synthesis in an empty build folder, with
+the flow of commit e4fa8b7. The lane was rebuilt beside it (lane-5, commit
+f54458f, whose lane files e4fa8b7 keeps) and
+repeated lane-2 and lane-3 stage for stage: the same eight detailed-route
+passes (9,017 violations in the first, none after the eighth), the same
+144 cells taken to SLVT, and a sign-off run (lane-sign-5) whose figures
+and runs/signoff.csv rows equal lane-sign-3's.
+
+The top is now built on the lane's clock-tree views (build/rop_lane/views_cts,
+written from the lane's 4_cts database one corner a session), so that its
+flow starts once the lane's tree is built and runs beside the lane's
+detailed route. Sign-off still reads the routed lane's views. Both LEFs come
+from the same floorplan. The views differ little at the pins: at most
+113.9 ps of hold behind a bank_rd_data pin in the early fast view and
+118.3 ps in the routed one, and the middle of the lane's own tree, which
+the top's tree is balanced to, 8 ps (SS) and 9 ps (FF) earlier in the early
+views.
+
+Changes from top-4
+------------------
+
+Each change answers a miss of top-sign-4a.
+
+============================  ==============================================
+Change                        Reason
+============================  ==============================================
+Power grid halo of 0.27 um    The lanes' 0.54 um halo cut the M5 straps
+around the lanes (was 0.54)   exactly on the VSS rail of the stripe's edge
+                              rows, which got 41 vias over 515 um against 97
+                              on every other rail (floorplan on placeholder
+                              lanes). VSS dropped 5.92% at the stripe's
+                              north edge. With 0.27 that rail has 97 vias.
+Flow-only hold uncertainty    Sign-off found paths into the lanes up to 67 ps
+of 80 ps at the lanes'        short of hold (SS) where the flow's estimate
+clock pins                    found them met.
+SLEW_MARGIN = 20              135 pins over the 320 ps slew limit at SS,
+                              which the flow's estimate had within it.
+SETUP_SLACK_MARGIN = 50       The worst paths read 45 to 110 ps slower after
+                              extraction than at global route.
+Chains stitched after the     equiv failed on the lanes' scan inputs, which
+lanes: scan_in[i], lane i,    the stitch had taken off the ports. Now they
+the top's share, a tail       keep their drivers from synthesis. Chain 0
+flop near the port,           ends with the hclk flops behind a lockup latch
+scan_out[i]                   on clk, and the SDCs time scan_in[0] on clk
+                              and scan_out[0] on hclk.
+============================  ==============================================
+
+A first try of the stitch ended each share directly on its scan output.
+After the tree the flow read -186 ps at scan_out[5]: the last flop of a
+share stands up to 400 um from the west edge and may clock 200 ps after the
+mean, which the port's 380 ps budget counts from. The tail flop nearest
+each scan output fixed that (-3.7 ps before repair at placement), and that
+try was stopped after its tree. A first choice of a 40 ps hold margin for
+the whole top was dropped at the same point, since 18,323 endpoints, most
+of them scan inputs between close flops, would have needed delay.
+
+Placement, clock tree and global route
+--------------------------------------
+
+========================  ==========================  =======================
+Stage (top-5)             Flow's own timing           Other
+========================  ==========================  =======================
+Placed                    setup +0.014 ps after       28 hold buffers
+                          repair (-3.7 ps before)
+Clock tree                setup -109.6 ps (TNS        top registers within
+                          -1,366 ps); make            280 ps at SS and 217 at
+                          top-timing: hold -61.8 ps   FF, 44.3 ps before the
+                          at FF at the lockup latch,  lanes' at SS after
+                          clocked 200 ps after the    repair; 7,926 hold
+                          flop ahead of it            buffers
+Global route              setup -253.2 ps at lane     0 overflow; M2 24%, M3
+                          15's scan_in[0], 31         18%, M4 25%, M5 16%, M6
+                          endpoints; hold met         19%, M7 1%; 63,074
+                          within its margin after     cells, 9,067 um2, 12,360
+                          1,572 more buffers          hold delay cells; 60
+                                                      minutes
+========================  ==========================  =======================
+
+Timed as sign-off's functional mode times it (make top-timing
+TOP_STAGE=5_1_grt, placement parasitics), the global route read setup
+-89.8 ps at SS on 14 endpoints and met hold:
+
+- the scan input of export skid register 424 (-89.8 ps), a tail flop
+  behind the export's clock gate, which clocks late;
+- lane 7's and lane 15's scan_in[0] (-83.8 and -65.5 ps), where the port's
+  budget counts from the top's mean arrival (709.6 ps at SS) and the lane's
+  pin clocks at 427.5 ps, so that 520 um of repeated wire from the west
+  edge does not fit;
+- the export head gate's enable (-71.7 ps), as in top-4.
+
+The flow's own figure for lane 15's scan input (-253.2 ps) comes from the
+global route's parasitics, which sign-off's extraction is likely to follow.
+
+A trial top-6, from the same commit in a folder of its own and with the
+stitch script changed there only, stitched each
+chain the other way round: the ungated flop nearest scan_in[i] (a head),
+lane i, the share, and the ungated flop nearest scan_out[i] (a tail), with
+the lockup latch of chain 0 on the clock net of the flop ahead of it.
+Ungated flops clock near the mean, and the long hops then run between
+flops and the lanes, with the whole period. Its global route read -42.5 ps
+of setup after repair (13 endpoints, the export head gate's enable worst),
+against top-5's -253.2 ps at the same point, but its tree left -147 ps of
+hold at u_settings_cdc.acknowledge's scan input, which repair did not
+close, and it was stopped in the global route's hold repair to give its
+cores to top-5's detailed route. Its stitch also takes the lanes' scan
+inputs off the ports again, as top-4's did. It is not part of the flow.
+
+Detailed route and GDS
+----------------------
+
+The router ran from top-5's global route at 10 threads, the first hour
+beside the lane's own route, and ended clean after five passes in 2 hours
+7 minutes (23 GB at its peak):
+
+=========  =====================  =====================
+Pass       top-5, violations      top-4, violations
+=========  =====================  =====================
+0          17,454                 17,781
+1          2,580                  2,643
+2          1,628                  1,692
+3          23                     48
+4          0                      1
+5, 6       -                      1, 0
+=========  =====================  =====================
+
+The final stage filled and extracted the top and merged lane-5's GDS into
+it (doc/images/top5_routed.png, doc/images/top5_routed_west.png). The
+global route's congestion map (doc/images/top5_congestion_grt.png) has its
+hot spots at the mouths of the channel between lane columns 0 and 1 and
+beside lane 7 and lane 15 at the east end, where the scan inputs of the
+far lanes now run.

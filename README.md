@@ -7,9 +7,9 @@ quad), then resolves every tile to RGBA8 pixels for the write-back
 compressor. It is built on ASAP7 for 1.06 GHz as sixteen hardened lanes
 (`rop_lane`) inside a control top (`rop_top`).
 
-![Routed top: M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7 brown](doc/images/top_routed.png)
+![Routed top: M2 blue, M3 red, M4 green, M5 orange, M6 purple, M7 brown](doc/images/top5_routed.png)
 
-The routed top (run top-4), drawn from its GDS with the sixteen lanes
+The routed top (run top-5), drawn from its GDS with the sixteen lanes
 merged in: two rows of eight lanes, the control stripe between them, and
 the top's own north-south wiring on M7. doc/images/lane_routed.png shows
 one lane.
@@ -18,50 +18,53 @@ one lane.
 
 This block is not signed off. The RTL is frozen (runs/rtl-freeze.rst, with
 one change since for a reason from a timing report). Both levels are routed
-to GDS with no detailed-route violation, and each has a complete sign-off
-run. The lane's run fails only its slew limit on two long decode nets. The
-top's run fails setup, hold, slew, static drop and the two logic
-comparisons. signoff/pending lists each miss with its figure and cause. The
-table gives the specification's targets against what has been measured, and
-the run that measured it (runs/runs.rst describes each run).
+to GDS with no detailed-route violation. The lane's complete sign-off run
+(lane-sign-5) fails only its slew limit on two long decode nets. The top's
+first run on top-5 (top-sign-5a) was stopped after 26 minutes when the
+machine ran out of memory, with 18 checks ended: it fails setup and hold on
+a few scan hops and port paths, and slew. Its drc, lvs, rtl, clocks, sdc,
+routing and antenna checks had not reported, and they are taken from the
+second run (top-sign-5) once it has ended. signoff/pending lists each miss
+with its figure and cause. The table gives the specification's targets
+against what has been measured, and the run that measured it
+(runs/runs.rst describes each run).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sample throughput | at least 16 pixels per cycle | 16.0 | lane-sign-3, top-sign-4 |
-| Resolve throughput | at least 16 pixels per cycle | 16.0 | lane-sign-3, top-sign-4 |
-| Resolve latency | at most 10 cycles | 7 | lane-sign-3, top-sign-4 |
-| Bench runs against the model | every run passes | lane 11 of 11 items, 16 of 16 gate-level runs; top 13 of 13 items, 18 of 18 gate-level runs | lane-sign-3, top-sign-4 |
-| Mutants caught | 26 of 30, and 14 of 20 in control | lane 2 of 2 items; top 28 of 30, 18 of 20 | lane-sign-3, rtl-2 |
+| Sample throughput | at least 16 pixels per cycle | 16.0 | lane-sign-5, top-sign-5a |
+| Resolve throughput | at least 16 pixels per cycle | 16.0 | lane-sign-5, top-sign-5a |
+| Resolve latency | at most 10 cycles | 7 | lane-sign-5, top-sign-5a |
+| Bench runs against the model | every run passes | lane 11 of 11 items, 16 of 16 gate-level runs; top 13 of 13 items, 18 of 18 gate-level runs | lane-sign-5, top-sign-5a |
+| Mutants caught | 26 of 30, and 14 of 20 in control | lane 2 of 2 items; top 2 of 2 items, 28 of 30 and 18 of 20 in rtl-2 | lane-sign-5, top-sign-5a, rtl-2 |
 | Coverage | 90% of lines and branches | 100% of lines, 99.55% of branches | rtl-2 |
-| Lane timing, 0.943 ns | setup and hold slack at least 0 at sign-off, every corner | setup +20.7 ps at SS (TT +90.5 ps, FF +131.3 ps), hold +4.3 ps at FF | lane-sign-3 |
-| Lane clock | port registers near the mean arrival | latency 278 ps, skew 64 ps, port registers within 19.9 ps; sign-off's clocks check passes | lane-sign-3 |
-| Lane slew | at most 320 ps | 52 pins over at SS, 55 at TT, 84 at FF, worst 352 ps (open) | lane-sign-3 |
-| Top timing, 0.943 ns | setup and hold slack at least 0 at sign-off, every corner | setup -161.8 ps at SS (22 endpoints); hold -67.2 ps at SS, -51.3 ps at FF (2,072 to 2,220 endpoints, the bank read data into the lanes) (open) | top-sign-4 |
-| Top slew | at most 320 ps | 135 pins over at SS, 7 at FF, worst 787 ps (open) | top-sign-4 |
-| Routing and GDS | clean | lane 0 and top 0 detailed-route violations; lvs passes at both levels, drc and routing in the lane | lane-2, lane-sign-3, top-4, top-sign-4 |
-| Lane cells | about 21,000 planned, 42,000 locked | 28,918 at synthesis, 32,013 routed | lane-2 |
-| Top cells, own | about 18,000 planned, 36,000 locked | 57,454 after global route, with 7,581 hold delay cells; sign-off's size check passes | top-4, top-sign-4 |
-| Lane utilization | 58% | 56.17% routed | lane3-checks |
-| Channels between lanes | at most 12 um | 6.048 um | top4-checks |
-| SLVT share | at most 25% at each level | lane 6.92%, top 4.99% (both routed) | lane3-checks, top4-checks |
-| Scan chains | 4 a lane, 16 at the top, all flushed | lane 4 routed; top 16 on the routed top with the routed lanes | lane3-checks, top4-checks |
-| No unknown control output after reset | none | lane 0 of 3 on the routed netlist; top 0 of 53 (RTL) | lane3-checks, top4-checks |
-| Bit-slice placement | within 2 um of slot after routing | 488 of 488 registers at 0.000 um in every one of the 16 lane instances | top4-checks |
-| Static IR drop | 0.5% lane, 2.5% top | lane 0.29% (2.0 mV); top VDD within limit, VSS 5.92% (41.4 mV) (open) | lane-sign-3, top-sign-4 |
-| Lane power, full-load window | none | 6.93 mW at TT | lane-sign-3 |
+| Lane timing, 0.943 ns | setup and hold slack at least 0 at sign-off, every corner | setup +20.7 ps at SS (TT +90.5 ps, FF +131.3 ps), hold +4.3 ps at FF | lane-sign-5 |
+| Lane clock | port registers near the mean arrival | latency 278 ps, skew 64 ps, port registers within 19.9 ps; sign-off's clocks check passes | lane-sign-5 |
+| Lane slew | at most 320 ps | 52 pins over at SS, 55 at TT, 84 at FF, worst 352 ps (open) | lane-sign-5 |
+| Top timing, 0.943 ns | setup and hold slack at least 0 at sign-off, every corner | setup -122.8 ps at SS (14 endpoints, scan hops and the far lanes' scan inputs), -6.2 ps at TT (1); hold -12.3 ps at SS (4), -18.4 ps at TT (16), -24.6 ps at FF (118 scan hops between slice columns) (open) | top-sign-5a |
+| Top slew | at most 320 ps | 61 pins over at SS, 22 at TT, 26 at FF, worst 389 ps (open) | top-sign-5a |
+| Routing and GDS | clean | lane 0 and top 0 detailed-route violations; drc, lvs and routing pass in the lane | lane-5, lane-sign-5, top-5 |
+| Lane cells | about 21,000 planned, 42,000 locked | 28,918 at synthesis, 32,013 routed | lane-5 |
+| Top cells, own | about 18,000 planned, 36,000 locked | 63,074 after global route, with 12,360 hold delay cells; sign-off's size check passes | top-5, top-sign-5a |
+| Lane utilization | 58% | 56.17% routed | lane5-checks |
+| Channels between lanes | at most 12 um | 6.048 um | top5-checks |
+| SLVT share | at most 25% at each level | lane 6.92%, top 5.44% (both routed) | lane5-checks, top5-checks |
+| Scan chains | 4 a lane, 16 at the top, all flushed | lane 4 routed; top 16 on the routed top with the routed lanes | lane5-checks, top5-checks |
+| No unknown control output after reset | none | lane 0 of 3 on the routed netlist; top 0 of 53 (RTL) | lane5-checks, top5-checks |
+| Bit-slice placement | within 2 um of slot after routing | 488 of 488 registers at 0.000 um in every one of the 16 lane instances | top5-checks |
+| Static IR drop | 0.5% lane, 2.5% top | lane 0.29% (2.0 mV); top VDD and VSS within limit | lane-sign-5, top-sign-5a |
+| Lane power, full-load window | none | 6.93 mW at TT | lane-sign-5 |
 | Idle power | at most 15% of full load | 9.21% (13.08 of 142.02 mW; lanes 7.53%, top 16.29%) on the final netlists with the flow's SPEF, every pin annotated | idle-4 |
-| Flat timing across both levels | met | func SS setup -164.2 ps (lane 15's last scan register into a west-edge scan input), hold -57.5 ps at SS and -41.4 ps at FF (top into lanes); lane-to-lane exchange met (setup +281.0 ps, hold +33.3 ps at FF) (open) | flat-4 |
+| Flat timing across both levels | met | func SS setup -197.8 ps (TNS -1,672 ps; scan_in[15] into lane 15), lane to top -49.4 ps; hold -12.3 ps at SS and -24.6 ps at FF (the top's scan hops); every boundary meets hold (top to lane +14.0 ps, lane to top +23.4 ps, lane to lane +31.7 ps at FF) (open) | flat-5 |
 
 What is open: the top's setup misses, which are scan inputs that the
-functional mode still times (a chain hop from the east end to the west
-edge) and two port paths; its hold misses, where the bank read data passes
-the top in one buffer and reaches lane registers that clock after the mean
-arrival that its budget counts from; its slew misses and the drop on VSS;
-the logic comparisons, where the chains stitched through the lanes after
-synthesis differ from the synthesized netlist and synthesis renamed or
-merged registers that the RTL comparison can't pair; and the lane's slew
-on its decode nets. The top was built on lane-2's views and signed off with
-lane-3's, which differ only inside the lane (runs/top-routing.rst).
+functional mode still times (a share's last flop into a tail flop that
+clocks late behind a clock gate, and the scan inputs of the far lanes, whose
+port budget counts from the mean register arrival while the lanes' pins
+clock about 280 ps earlier) and one lane output into the collect register;
+its hold misses on scan hops between slice columns whose gated clocks lie
+up to 110 ps apart; its slew misses; and the lane's slew on its decode
+nets. The top is built on the lane's clock-tree views and signed off with
+the routed lane's (runs/top-rebuild.rst).
 
 ## Tools
 
@@ -87,7 +90,7 @@ complete mutant score.
     make model                # Murphi models of the merge pipeline, scoreboard and settings transfer
     make lane-place           # lane: synthesis, floorplan, placement (lane-synth, lane-floorplan, ...)
     make lane-cts lane-route lane-final lane-abstract   # lane: clock tree to GDS and its views
-    make top-placed top-cts top-grt top-route top-final # top: to GDS, merged with the lane's
+    make top-placed top-cts top-grt top-route top-final # top: on the lane's clock-tree views, to GDS merged with the lane's
     make top-timing top-pictures
     make signoff              # both levels to GDS, sign-off of the lane then the top, and every own check
     make views                # hand-off views of both levels in build/views
@@ -96,7 +99,10 @@ complete mutant score.
     make lane-check-floorplan lane-check-slices lane-early top-early-ci
 
 `build/` holds every result; a later run restarts from the stage whose
-inputs changed.
+inputs changed. The top's flow needs only the lane's clock tree and its
+views (`lane-abstract-early`), so `make -j2 signoff` routes the lane and
+the top side by side; TOP_LANE_VIEWS=placeholder builds the top on a
+placeholder lane instead, as CI does.
 
 ## Layout
 
