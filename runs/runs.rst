@@ -103,6 +103,23 @@ lane-sign-5   make signoff-lane (--record) on lane-5, commit f54458f   SIGNOFF O
 lane5-checks  make check-reset-lane check-scan-lane check-vt-lane      as lane3-checks: no unknown output, 4
               check-lane-utilization lane-check-slices on lane-5       chains flushed, SLVT 6.92%, 56.17%, 488
                                                                        slice registers at 0.000 um
+top-sign-5a   signoff run signoff/rop_top.toml -j 12 --record on       stopped after 26 minutes when the machine
+              top-5 and lane-5, commit e4fa8b7, with the top's own     ran out of memory (the command's own
+              checks and flat timing beside it                         process held 19 GB); 18 checks had ended:
+                                                                       13 pass; equiv and ir pass but for the
+                                                                       stale pending rows; slack fails (setup
+                                                                       -122.8 ps SS, -6.2 ps TT; hold -24.6 ps
+                                                                       FF); electrical open (slew, 61 pins SS)
+top5-checks   make check-slices-instances check-scan-top check-vt-top  slices within 0.000 um in all 16 lanes,
+              check-top-channels check-reset-top on top-5 and lane-5   16 chains flushed, SLVT 5.44%, channels
+                                                                       6.048 um, no unknown output after reset
+flat-5        make check-flat-timing on the final netlists and the     func SS setup -197.8 ps (TNS -1,672 ps),
+              flow's SPEF of lane-5 and top-5                          scan_in[15] into lane 15; lane to top
+                                                                       -49.4 ps; hold -12.3 ps SS, -24.6 ps FF
+                                                                       on the top's scan hops; every boundary
+                                                                       meets hold at FF (top to lane +14.0 ps,
+                                                                       lane to top +23.4 ps, lane to lane +31.7
+                                                                       ps); shift setup +708.0 ps
 lane3-checks  make check-reset-lane check-scan-lane check-vt-lane      no unknown output after reset, 4 chains
               check-lane-utilization lane-check-slices on lane-3       flushed, SLVT 6.92%, utilization 56.17%,
                                                                        488 of 488 slice registers at 0.000 um

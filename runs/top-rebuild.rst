@@ -132,3 +132,67 @@ global route's congestion map (doc/images/top5_congestion_grt.png) has its
 hot spots at the mouths of the channel between lane columns 0 and 1 and
 beside lane 7 and lane 15 at the east end, where the scan inputs of the
 far lanes now run.
+
+Sign-off
+--------
+
+The first ``signoff run signoff/rop_top.toml -j 12 --record`` on top-5
+(top-sign-5a) ran beside the top's own checks and flat timing and was
+killed by the kernel after 26 minutes, when the machine ran out of memory
+(the command's own process held 19 GB, with routing tiles of 8.5 GB each
+beside it). It wrote no report. The 18 checks that had ended gave:
+
+- passed: lock, design, bench (13 of 13), size, coverage, structure,
+  placement, grid, macros, crossings, gatesim (18 of 18), parasitics,
+  corners, power, mutants;
+- equiv and ir failed only because their pending rows were stale: the
+  lanes' scan inputs now compare equal, and the VSS drop is within the
+  top's 2.5%;
+- slack: setup -122.8 ps at SS on 14 endpoints (549 ps in all) and -6.2 ps
+  at TT on one. The worst is the hop from the output FIFO's pix_data[0] into
+  export skid register 424, the tail flop of its chain, which clocks late
+  behind the export's gate; then lane 15's and lane 7's scan inputs (-91.7
+  and -49.1 ps) and lane 8's output into u_collect.collected[259] (-53.1
+  ps). Hold is -12.3 ps at SS, -18.4 ps at TT and -24.6 ps at FF (118
+  endpoints), all on scan hops between the slice columns, whose gated
+  clocks lie up to 110 ps apart at FF (g_column[7] at 375 ps, g_column[6]
+  at 484 ps). The bank read data into the lanes, which failed on 2,072
+  endpoints in top-sign-4, meets hold;
+- electrical: 61 pins over the slew limit at SS, 22 at TT and 26 at FF,
+  worst 389 ps (top-sign-4: 135, 10 and 7, worst 787 ps).
+
+The second run, with those two rows taken out and at 6 jobs with nothing
+beside it, is top-sign-5.
+
+Project checks
+--------------
+
+Each ran on top-5's final database or netlist with lane-5's in every lane
+instance:
+
+- check-slices-instances: every resolve pipeline register within 0.000 um
+  of its slot in all sixteen lanes;
+- check-scan-top: all 16 chains flushed through the routed netlists;
+- check-vt-top: SLVT 5.44%; check-top-channels: 6.048 um;
+  check-reset-top: no control output unknown after reset;
+- check-flat-timing (flat-5): at SS in func mode setup -197.8 ps (TNS
+  -1,672 ps) from scan_in[15] to lane 15's first scan flop, 106 ps worse
+  than sign-off reads at lane 15's pin through the lane's view (not
+  traced), and -49.4 ps from lane 8 into u_collect.collected[259]; hold -12.3 ps at SS and -24.6 ps at FF on
+  the same scan hops as sign-off's. Every boundary meets hold at FF (top to
+  lane +14.0 ps, lane to top +23.4 ps, lane to lane +31.7 ps; flat-4 read
+  -41.4 ps from the top into the lanes). Shift mode has +708.0 ps of setup.
+
+What to do next
+---------------
+
+The remaining misses share one cause: the top's registers clock up to
+280 ps apart at SS (217 ps at FF), so every long scan hop or port path
+that starts or ends on a late gated branch needs hold delay or time it
+doesn't have. top-6's stitch, which puts the long hops between ungated
+flops and the lanes, removed the far lanes' port paths at global route,
+but takes the lanes' scan inputs off the ports again. Both point at the
+top's tree: gated branches balanced to the ungated one within a few tens
+of picoseconds would let either stitch close. The last hold misses (118
+scan hops at FF, at most 24.6 ps) are a case for an ECO on the routed
+database with delay cells on those scan inputs.

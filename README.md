@@ -100,9 +100,10 @@ complete mutant score.
 
 `build/` holds every result; a later run restarts from the stage whose
 inputs changed. The top's flow needs only the lane's clock tree and its
-views (`lane-abstract-early`), so `make -j2 signoff` routes the lane and
-the top side by side; TOP_LANE_VIEWS=placeholder builds the top on a
-placeholder lane instead, as CI does.
+views (`lane-abstract-early`), so the lane's route and the top's flow can
+run side by side, as lane-5 and top-5 did in separate make calls.
+TOP_LANE_VIEWS=placeholder builds the top on a placeholder lane instead,
+as CI does.
 
 ## Layout
 
