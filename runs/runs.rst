@@ -120,6 +120,9 @@ flat-5        make check-flat-timing on the final netlists and the     func SS s
                                                                        meets hold at FF (top to lane +14.0 ps,
                                                                        lane to top +23.4 ps, lane to lane +31.7
                                                                        ps); shift setup +708.0 ps
+idle-5        make check-idle-power on the final netlists and the      idle 10.00% of 143.03 mW (lanes 7.54% of
+              flow's SPEF of lane-5 and top-5                          114.81 mW, top 20.01% of 28.22 mW); every
+                                                                       pin annotated; 968 s
 lane3-checks  make check-reset-lane check-scan-lane check-vt-lane      no unknown output after reset, 4 chains
               check-lane-utilization lane-check-slices on lane-3       flushed, SLVT 6.92%, utilization 56.17%,
                                                                        488 of 488 slice registers at 0.000 um

@@ -181,7 +181,11 @@ instance:
   traced), and -49.4 ps from lane 8 into u_collect.collected[259]; hold -12.3 ps at SS and -24.6 ps at FF on
   the same scan hops as sign-off's. Every boundary meets hold at FF (top to
   lane +14.0 ps, lane to top +23.4 ps, lane to lane +31.7 ps; flat-4 read
-  -41.4 ps from the top into the lanes). Shift mode has +708.0 ps of setup.
+  -41.4 ps from the top into the lanes). Shift mode has +708.0 ps of setup;
+- check-idle-power (idle-5): 10.00% of full load, 14.30 of 143.03 mW (the
+  lanes 7.54% of 114.81 mW, the top 20.01% of 28.22 mW), every pin
+  annotated. The top's idle share rose from idle-4's 16.29% with its 12,360
+  hold delay cells, which leak whether or not the clocks run.
 
 What to do next
 ---------------

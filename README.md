@@ -53,7 +53,7 @@ against what has been measured, and the run that measured it
 | Bit-slice placement | within 2 um of slot after routing | 488 of 488 registers at 0.000 um in every one of the 16 lane instances | top5-checks |
 | Static IR drop | 0.5% lane, 2.5% top | lane 0.29% (2.0 mV); top VDD and VSS within limit | lane-sign-5, top-sign-5a |
 | Lane power, full-load window | none | 6.93 mW at TT | lane-sign-5 |
-| Idle power | at most 15% of full load | 9.21% (13.08 of 142.02 mW; lanes 7.53%, top 16.29%) on the final netlists with the flow's SPEF, every pin annotated | idle-4 |
+| Idle power | at most 15% of full load | 10.00% (14.30 of 143.03 mW; lanes 7.54% of 114.81 mW, top 20.01% of 28.22 mW) on the final netlists with the flow's SPEF, every pin annotated | idle-5 |
 | Flat timing across both levels | met | func SS setup -197.8 ps (TNS -1,672 ps; scan_in[15] into lane 15), lane to top -49.4 ps; hold -12.3 ps at SS and -24.6 ps at FF (the top's scan hops); every boundary meets hold (top to lane +14.0 ps, lane to top +23.4 ps, lane to lane +31.7 ps at FF) (open) | flat-5 |
 
 What is open: the top's setup misses, which are scan inputs that the
