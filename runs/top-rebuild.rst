@@ -184,8 +184,9 @@ instance:
   -41.4 ps from the top into the lanes). Shift mode has +708.0 ps of setup;
 - check-idle-power (idle-5): 10.00% of full load, 14.30 of 143.03 mW (the
   lanes 7.54% of 114.81 mW, the top 20.01% of 28.22 mW), every pin
-  annotated. The top's idle share rose from idle-4's 16.29% with its 12,360
-  hold delay cells, which leak whether or not the clocks run.
+  annotated. The top's idle share rose from idle-4's 16.29%. Its 12,360
+  hold delay cells (top-4 had 7,581), whose leakage runs with the clocks
+  stopped, are a likely cause, which was not measured.
 
 What to do next
 ---------------
