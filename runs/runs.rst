@@ -110,6 +110,15 @@ top-sign-5a   signoff run signoff/rop_top.toml -j 12 --record on       stopped a
                                                                        stale pending rows; slack fails (setup
                                                                        -122.8 ps SS, -6.2 ps TT; hold -24.6 ps
                                                                        FF); electrical open (slew, 61 pins SS)
+top-sign-5b   the same at -j 6, with the stale equiv and ir rows        stopped after 38 minutes with 20 checks
+              taken out                                                passed (lvs and ir among them), since its
+                                                                       drc would have needed about four hours
+top-sign-5    two runs started together on top-5 and lane-5: every     19 checks pass (lvs, ir, equiv, routing,
+              check but drc (-j 6, --record), and drc alone (-j 8,     gatesim 18 of 18); slack, electrical and
+              build/signoff_top_drc)                                   rtl open; clocks, sdc, constrained,
+                                                                       exceptions and antenna not reported when
+                                                                       it was stopped after 70 minutes; drc
+                                                                       stopped with 86 of 410 windows checked
 top5-checks   make check-slices-instances check-scan-top check-vt-top  slices within 0.000 um in all 16 lanes,
               check-top-channels check-reset-top on top-5 and lane-5   16 chains flushed, SLVT 5.44%, channels
                                                                        6.048 um, no unknown output after reset
@@ -140,6 +149,8 @@ flat-4        make check-flat-timing on the final netlists and the     func SS s
 idle-4        make check-idle-power on the final netlists and the      idle 9.21% of 142.0 mW (lanes 7.53% of
               flow's SPEF of lane-3 and top-4                          114.8 mW, top 16.29% of 27.2 mW); every
                                                                        pin annotated; 1,140 s
+ci-7          .ci/run in a fresh clone of commit c5b2e33, empty HOME,  5 passed, 0 failed, 20 minutes, beside
+              with the top's sign-off running beside it                the top's sign-off
 ci-6          .ci/run in a fresh clone of commit f54458f, empty HOME,  5 passed, 0 failed, 21 minutes, beside
               with the top's detailed route running beside it          the top's detailed route
 ci-5          .ci/run in a fresh clone of commit b5ad64c, empty HOME,  5 passed, 0 failed, about 24 minutes,

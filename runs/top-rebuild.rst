@@ -161,8 +161,41 @@ beside it). It wrote no report. The 18 checks that had ended gave:
 - electrical: 61 pins over the slew limit at SS, 22 at TT and 26 at FF,
   worst 389 ps (top-sign-4: 135, 10 and 7, worst 787 ps).
 
-The second run, with those two rows taken out and at 6 jobs with nothing
-beside it, is top-sign-5.
+A second run at 6 jobs (top-sign-5b), with those two rows taken out, had
+passed 20 checks, lvs and ir among them, when it was stopped after 38
+minutes: its drc had checked about 20 of 410 windows, and at 6 jobs shared with
+the timing audits it would have needed about four hours. The sign-off of
+top-5 (top-sign-5) was then split in two runs started together:
+
+- ``signoff run signoff/rop_top.toml -j 6 --record --only`` every check
+  but drc, which renewed runs/signoff.csv;
+- ``signoff run signoff/rop_top.toml -j 8 --only drc --out
+  build/signoff_top_drc``, stopped after 35 minutes with 86 of its 410
+  windows checked, at a rate that would have ended past the time this
+  work had left. The top's drc is therefore not run in full.
+
+The first of the two gave these results (slack, electrical and rtl are
+open, each under its pending row):
+
+============  ===============================================================
+Check         top-sign-5
+============  ===============================================================
+pass          lock, design, bench (13 of 13), size, structure, placement,
+              crossings (5 of 5), coverage, grid, equiv (6 of 6), parasitics,
+              corners, macros, gatesim (18 of 18), power, lvs (7 of 7), ir
+              (VDD and VSS within 2.5%), routing (6 of 6), mutants (2 of 2)
+slack         as top-sign-5a: setup -122.8 ps at SS (14 endpoints), -6.2 ps
+              at TT (1); hold -12.3 ps at SS, -18.4 ps at TT, -24.6 ps at FF
+              (118)
+electrical    as top-sign-5a: 61, 22 and 26 pins over the slew limit
+rtl           133 RTL and 25 netlist registers without a partner, 946
+              registers, 18 hrdata outputs and the op_valid inputs of lanes
+              0 to 7 differing, as in top-sign-4
+not run       clocks, sdc, constrained, exceptions and antenna had not
+              reported after 70 minutes, behind two timing audits (func
+              and shift at SS) of over an hour each; the run was stopped
+              with no verdict and renewed no runs/signoff.csv rows
+============  ===============================================================
 
 Project checks
 --------------
@@ -201,3 +234,9 @@ top's tree: gated branches balanced to the ungated one within a few tens
 of picoseconds would let either stitch close. The last hold misses (118
 scan hops at FF, at most 24.6 ps) are a case for an ECO on the routed
 database with delay cells on those scan inputs.
+
+The top's sign-off also needs its time planned: at 8 jobs its drc checks
+about four of 410 windows a minute, and the timing audits of the SS
+corner run for over an hour each, so a whole run takes about two hours
+on this machine with nothing beside it, and more memory than the 48 GB
+left when the own checks ran next to it.

@@ -20,38 +20,42 @@ This block is not signed off. The RTL is frozen (runs/rtl-freeze.rst, with
 one change since for a reason from a timing report). Both levels are routed
 to GDS with no detailed-route violation. The lane's complete sign-off run
 (lane-sign-5) fails only its slew limit on two long decode nets. The top's
-first run on top-5 (top-sign-5a) was stopped after 26 minutes when the
-machine ran out of memory, with 18 checks ended: it fails setup and hold on
-a few scan hops and port paths, and slew. Its drc, lvs, rtl, clocks, sdc,
-routing and antenna checks had not reported, and they are taken from the
-second run (top-sign-5) once it has ended. signoff/pending lists each miss
-with its figure and cause. The table gives the specification's targets
-against what has been measured, and the run that measured it
+run of every check but drc (top-sign-5) passes lvs, the static drop, equiv,
+the bench and gate-level runs and the layout checks, and fails setup and
+hold on a few scan hops and port paths, slew, and the RTL comparison, which
+can't pair two re-encoded register groups. Its clocks, sdc, constrained, exceptions and antenna checks, which
+wait on two timing audits that had run for over an hour, had not reported
+when this work ended, so that run has no verdict and runs/signoff.csv
+keeps the lane's rows only. The top's drc was
+started in a run of its own and stopped with 86 of its 410 windows checked,
+so the top's GDS has no complete drc result. signoff/pending lists each
+miss with its figure and cause. The table gives the specification's
+targets against what has been measured, and the run that measured it
 (runs/runs.rst describes each run).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sample throughput | at least 16 pixels per cycle | 16.0 | lane-sign-5, top-sign-5a |
-| Resolve throughput | at least 16 pixels per cycle | 16.0 | lane-sign-5, top-sign-5a |
-| Resolve latency | at most 10 cycles | 7 | lane-sign-5, top-sign-5a |
-| Bench runs against the model | every run passes | lane 11 of 11 items, 16 of 16 gate-level runs; top 13 of 13 items, 18 of 18 gate-level runs | lane-sign-5, top-sign-5a |
-| Mutants caught | 26 of 30, and 14 of 20 in control | lane 2 of 2 items; top 2 of 2 items, 28 of 30 and 18 of 20 in rtl-2 | lane-sign-5, top-sign-5a, rtl-2 |
+| Sample throughput | at least 16 pixels per cycle | 16.0 | lane-sign-5, top-sign-5 |
+| Resolve throughput | at least 16 pixels per cycle | 16.0 | lane-sign-5, top-sign-5 |
+| Resolve latency | at most 10 cycles | 7 | lane-sign-5, top-sign-5 |
+| Bench runs against the model | every run passes | lane 11 of 11 items, 16 of 16 gate-level runs; top 13 of 13 items, 18 of 18 gate-level runs | lane-sign-5, top-sign-5 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | lane 2 of 2 items; top 2 of 2 items, 28 of 30 and 18 of 20 in rtl-2 | lane-sign-5, top-sign-5, rtl-2 |
 | Coverage | 90% of lines and branches | 100% of lines, 99.55% of branches | rtl-2 |
 | Lane timing, 0.943 ns | setup and hold slack at least 0 at sign-off, every corner | setup +20.7 ps at SS (TT +90.5 ps, FF +131.3 ps), hold +4.3 ps at FF | lane-sign-5 |
 | Lane clock | port registers near the mean arrival | latency 278 ps, skew 64 ps, port registers within 19.9 ps; sign-off's clocks check passes | lane-sign-5 |
 | Lane slew | at most 320 ps | 52 pins over at SS, 55 at TT, 84 at FF, worst 352 ps (open) | lane-sign-5 |
-| Top timing, 0.943 ns | setup and hold slack at least 0 at sign-off, every corner | setup -122.8 ps at SS (14 endpoints, scan hops and the far lanes' scan inputs), -6.2 ps at TT (1); hold -12.3 ps at SS (4), -18.4 ps at TT (16), -24.6 ps at FF (118 scan hops between slice columns) (open) | top-sign-5a |
-| Top slew | at most 320 ps | 61 pins over at SS, 22 at TT, 26 at FF, worst 389 ps (open) | top-sign-5a |
-| Routing and GDS | clean | lane 0 and top 0 detailed-route violations; drc, lvs and routing pass in the lane | lane-5, lane-sign-5, top-5 |
+| Top timing, 0.943 ns | setup and hold slack at least 0 at sign-off, every corner | setup -122.8 ps at SS (14 endpoints, scan hops and the far lanes' scan inputs), -6.2 ps at TT (1); hold -12.3 ps at SS (4), -18.4 ps at TT (16), -24.6 ps at FF (118 scan hops between slice columns) (open) | top-sign-5 |
+| Top slew | at most 320 ps | 61 pins over at SS, 22 at TT, 26 at FF, worst 389 ps (open) | top-sign-5 |
+| Routing and GDS | clean | lane 0 and top 0 detailed-route violations; lvs and routing pass at both levels, drc in the lane (the top's drc not run in full) | lane-5, lane-sign-5, top-5, top-sign-5 |
 | Lane cells | about 21,000 planned, 42,000 locked | 28,918 at synthesis, 32,013 routed | lane-5 |
-| Top cells, own | about 18,000 planned, 36,000 locked | 63,074 after global route, with 12,360 hold delay cells; sign-off's size check passes | top-5, top-sign-5a |
+| Top cells, own | about 18,000 planned, 36,000 locked | 63,074 after global route, with 12,360 hold delay cells; sign-off's size check passes | top-5, top-sign-5 |
 | Lane utilization | 58% | 56.17% routed | lane5-checks |
 | Channels between lanes | at most 12 um | 6.048 um | top5-checks |
 | SLVT share | at most 25% at each level | lane 6.92%, top 5.44% (both routed) | lane5-checks, top5-checks |
 | Scan chains | 4 a lane, 16 at the top, all flushed | lane 4 routed; top 16 on the routed top with the routed lanes | lane5-checks, top5-checks |
 | No unknown control output after reset | none | lane 0 of 3 on the routed netlist; top 0 of 53 (RTL) | lane5-checks, top5-checks |
 | Bit-slice placement | within 2 um of slot after routing | 488 of 488 registers at 0.000 um in every one of the 16 lane instances | top5-checks |
-| Static IR drop | 0.5% lane, 2.5% top | lane 0.29% (2.0 mV); top VDD and VSS within limit | lane-sign-5, top-sign-5a |
+| Static IR drop | 0.5% lane, 2.5% top | lane 0.29% (2.0 mV); top VDD and VSS within limit | lane-sign-5, top-sign-5 |
 | Lane power, full-load window | none | 6.93 mW at TT | lane-sign-5 |
 | Idle power | at most 15% of full load | 10.00% (14.30 of 143.03 mW; lanes 7.54% of 114.81 mW, top 20.01% of 28.22 mW) on the final netlists with the flow's SPEF, every pin annotated | idle-5 |
 | Flat timing across both levels | met | func SS setup -197.8 ps (TNS -1,672 ps; scan_in[15] into lane 15), lane to top -49.4 ps; hold -12.3 ps at SS and -24.6 ps at FF (the top's scan hops); every boundary meets hold (top to lane +14.0 ps, lane to top +23.4 ps, lane to lane +31.7 ps at FF) (open) | flat-5 |
