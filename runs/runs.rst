@@ -113,12 +113,13 @@ top-sign-5a   signoff run signoff/rop_top.toml -j 12 --record on       stopped a
 top-sign-5b   the same at -j 6, with the stale equiv and ir rows        stopped after 38 minutes with 20 checks
               taken out                                                passed (lvs and ir among them), since its
                                                                        drc would have needed about four hours
-top-sign-5    two runs started together on top-5 and lane-5: every     19 checks pass (lvs, ir, equiv, routing,
-              check but drc (-j 6, --record), and drc alone (-j 8,     gatesim 18 of 18); slack, electrical and
-              build/signoff_top_drc)                                   rtl open; clocks, sdc, constrained,
-                                                                       exceptions and antenna not reported when
-                                                                       it was stopped after 70 minutes; drc
-                                                                       stopped with 86 of 410 windows checked
+top-sign-5    two runs started together on top-5 and lane-5: every     SIGNOFF FAIL after 72 minutes: 20 pass
+              check but drc (-j 6, --record), and drc alone (-j 8,     (lvs, ir, equiv, routing, gatesim 18 of
+              build/signoff_top_drc)                                   18); slack, electrical, rtl open; clocks,
+                                                                       sdc, constrained, exceptions in error
+                                                                       (timing audit past its 60-minute
+                                                                       time-out); drc stopped with 86 of 410
+                                                                       windows checked
 top5-checks   make check-slices-instances check-scan-top check-vt-top  slices within 0.000 um in all 16 lanes,
               check-top-channels check-reset-top on top-5 and lane-5   16 chains flushed, SLVT 5.44%, channels
                                                                        6.048 um, no unknown output after reset

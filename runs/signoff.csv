@@ -21,3 +21,22 @@ rop_lane,setup_slack_ns,0.020653
 rop_lane,synth_cells,28918
 rop_lane,timed_endpoints,15820
 rop_lane,wire_length_um,193953
+rop_top,bench_cycles,3433
+rop_top,bench_idle_end_ns,3150.1
+rop_top,bench_idle_start_ns,2018.5
+rop_top,bench_load_end_ns,2017.55
+rop_top,bench_load_start_ns,229.621
+rop_top,bench_resolve_latency_cycles,7
+rop_top,bench_resolve_px_per_cycle,16
+rop_top,bench_sample_px_per_cycle,16
+rop_top,bench_seam_only_cycles,331
+rop_top,bench_seam_quads,607
+rop_top,cell_area_um2,9067.33
+rop_top,core_area_um2,202633
+rop_top,die_area_um2,204529
+rop_top,hold_slack_ns,-0.024621
+rop_top,period_ns,0.943
+rop_top,power_mw,139.062
+rop_top,setup_slack_ns,-0.122815
+rop_top,synth_cells,39400
+rop_top,wire_length_um,1.04275e+06

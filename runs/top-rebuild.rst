@@ -168,14 +168,15 @@ the timing audits it would have needed about four hours. The sign-off of
 top-5 (top-sign-5) was then split in two runs started together:
 
 - ``signoff run signoff/rop_top.toml -j 6 --record --only`` every check
-  but drc, which renewed runs/signoff.csv;
+  but drc;
 - ``signoff run signoff/rop_top.toml -j 8 --only drc --out
   build/signoff_top_drc``, stopped after 35 minutes with 86 of its 410
   windows checked, at a rate that would have ended past the time this
   work had left. The top's drc is therefore not run in full.
 
-The first of the two gave these results (slack, electrical and rtl are
-open, each under its pending row):
+The first of the two ended after 72 minutes with SIGNOFF FAIL and renewed
+the top's 19 rows of runs/signoff.csv. Slack, electrical and rtl are open,
+each under its pending row:
 
 ============  ===============================================================
 Check         top-sign-5
@@ -191,10 +192,11 @@ electrical    as top-sign-5a: 61, 22 and 26 pins over the slew limit
 rtl           133 RTL and 25 netlist registers without a partner, 946
               registers, 18 hrdata outputs and the op_valid inputs of lanes
               0 to 7 differing, as in top-sign-4
-not run       clocks, sdc, constrained, exceptions and antenna had not
-              reported after 70 minutes, behind two timing audits (func
-              and shift at SS) of over an hour each; the run was stopped
-              with no verdict and renewed no runs/signoff.csv rows
+error         clocks, sdc, constrained and exceptions: the timing audit
+              of func mode at SS had not finished after 60 minutes, the
+              time-out at the default patience of 3
+open          levels (the lane's run is OPEN)
+n/a           frozen, antenna, rebuilt, faults
 ============  ===============================================================
 
 Project checks
@@ -237,6 +239,7 @@ database with delay cells on those scan inputs.
 
 The top's sign-off also needs its time planned: at 8 jobs its drc checks
 about four of 410 windows a minute, and the timing audits of the SS
-corner run for over an hour each, so a whole run takes about two hours
+corner run for over an hour each, so a whole run takes two hours or more
 on this machine with nothing beside it, and more memory than the 48 GB
-left when the own checks ran next to it.
+left when the own checks ran next to it. signoff/rop_top.toml now sets
+patience = 6, so that the audits get 120 minutes.

@@ -1,5 +1,8 @@
 include = ["signoff/rop_top.limits.toml", "signoff/rop_top.power.toml"]
 design = "designs/rop_top.json"
+# The timing audit of the SS corner ran past its 60-minute time-out at the
+# default patience of 3 in top-sign-5
+patience = 6
 
 [vars]
 lane_views = "build/rop_lane/results/asap7/rop_lane/base"

@@ -20,18 +20,18 @@ This block is not signed off. The RTL is frozen (runs/rtl-freeze.rst, with
 one change since for a reason from a timing report). Both levels are routed
 to GDS with no detailed-route violation. The lane's complete sign-off run
 (lane-sign-5) fails only its slew limit on two long decode nets. The top's
-run of every check but drc (top-sign-5) passes lvs, the static drop, equiv,
-the bench and gate-level runs and the layout checks, and fails setup and
-hold on a few scan hops and port paths, slew, and the RTL comparison, which
-leaves two register groups without a partner. Its clocks, sdc, constrained,
-exceptions and antenna checks, which wait on two timing audits that had run
-for over an hour, had not reported when this work ended, so that run has no
-verdict and runs/signoff.csv keeps the lane's rows only. The top's drc was
-started in a run of its own and stopped with 86 of its 410 windows checked,
-so the top's GDS has no complete drc result. signoff/pending lists each
-miss with its figure and cause. The table gives the specification's targets
-against what has been measured, and the run that measured it (runs/runs.rst
-describes each run).
+run of every check but drc (top-sign-5, SIGNOFF FAIL) passes 20 checks,
+lvs, the static drop, equiv, the bench and gate-level runs and the layout
+checks among them. It fails setup and hold on a few scan hops and port
+paths, slew, and the RTL comparison, which leaves two register groups
+without a partner, all under pending rows. Its clocks, sdc, constrained and
+exceptions checks ended in errors, because the timing audit that they share
+ran past its 60-minute time-out at SS; the configuration now gives the top
+twice that patience. The top's drc was started in a run of its own and
+stopped with 86 of its 410 windows checked, so the top's GDS has no
+complete drc result. signoff/pending lists each miss with its figure and
+cause. The table gives the specification's targets against what has been
+measured, and the run that measured it (runs/runs.rst describes each run).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -67,7 +67,7 @@ whose port budget counts from the mean register arrival while the lanes'
 pins clock about 280 ps earlier) and one lane output into the collect
 register; its hold misses on scan hops between slice columns whose gated
 clocks lie up to 110 ps apart; its slew misses; the RTL comparison's
-pairing; the top's drc and the checks of its run that had not reported; and
+pairing; the top's drc and the four checks that ended in a time-out; and
 the lane's slew on its decode nets. The top is built on the lane's clock-
 tree views and signed off with the routed lane's (runs/top-rebuild.rst).
 
