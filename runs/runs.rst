@@ -93,8 +93,13 @@ tile        on a trial block of 16        routed in 330 s                       
             threads                       760 s)
 eco-        commit 3b6882b's ECO script,   repair step      -121.8    -            -         -         -             6,447
 script-     extract and repair as make    stopped, RSZ-    (before                                                  cells
-tile        runs them, on the trial       0074 (open       repair)
-            block at 500 ps, 3 threads    fault)
+tile        runs them, on the trial       0074 (settled    repair)
+            block at 500 ps, 3 threads    in eco-gcd)
+eco-gcd     ECO script variants on the    variants routed  -151.1    -4,057       +12.1     -         0 after 4     -
+            flow's gcd design at 300 ps,  to the end or    (input,   (input)      (input)             passes
+            1 thread (timing-eco.rst,     stopped; no      extracted)                                 (variants
+            eco-gcd)                      setup repair                                                that ran)
+                                          kept
 top-eco-    timing ECO on top-5's routed  detailed route   -94.8     -302.5 (8    +5.0      -         0 after 5     -
 trial       database, 12 threads; timing  (80 min), not    (repair)  endpoints,   (repair)            passes
             as the repair estimates it    written                    repair)

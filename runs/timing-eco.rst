@@ -224,3 +224,51 @@ By the script's own figures, though, setup was worse after that repair
 (-121.8 ps before, -136.0 ps after, the loss from its first pin swaps), so
 the fix has not been committed. It stays open until a round on the lane
 shows both the fix and a repair that improves slack.
+
+Repair on extracted values without setup repair (eco-gcd)
+---------------------------------------------------------
+
+Run eco-gcd settled the fault above on a smaller trial block: the flow's
+stock gcd design with the project's ASAP7 settings (the shared ASAP7
+settings file of the flow folder) and its clock at 300 ps, routed at one
+thread. Its extracted setup slack was -151.1 ps and its hold slack
++12.1 ps. Each variant of the script ran the extract and repair steps as
+make runs them, and a separate session extracted each routed result again
+and timed it under the same constraints:
+
+=====================================  ==================================  ===============
+Variant of the repair step             Result                              Setup, extracted
+                                                                           again
+=====================================  ==================================  ===============
+Script at 3b6882b (no estimates)       RSZ-0074 in setup repair            -
+Global-route estimates, then SPEF      GRT-0013 in setup repair            -
+Same, setup without pin swaps          GRT-0228 (edge usage 65535)         -
+Placement estimates, full global       crash in setup repair               -
+route after repair                     (getPinGridPositions)
+Same, setup without buffering          same crash                          -
+No estimates, setup without            RSZ-0074                            -
+buffering
+Global-route estimates, then SPEF,     routed 144 nets to 0 violations;    -153.5 ps
+setup without buffering or removal     own figure -170.4 ps
+Same, sizing and Vt swaps only         routed 99 nets; own figure          -154.1 ps
+                                       -168.2 ps
+Global-route estimates, then SPEF,     17 hold buffers, own hold +30.2 ps  -150.9 ps,
+no setup repair, hold margin 30 ps                                         hold +29.4 ps
+=====================================  ==================================  ===============
+
+The setup repair table shows why it loses: in the sizing-only variant the
+worst slack read -156.8 ps after three iterations that kept no move, so the
+loss comes from the moves that the repair tried and took back, whose nets
+keep a global-route estimate in place of their extracted value. The repair
+then chases its own estimates, and the routed result was 2 to 3 ps worse
+than its input. That also explains the loss in eco-script-tile (-121.8 to
+-136.0 ps by the script's own figures). Hold repair, with no setup repair
+before it, reached +30.2 ps by its own figure and +29.4 ps extracted again.
+
+The script now starts the incremental global route, runs
+``estimate_parasitics -global_routing`` and reads the extracted SPEF again,
+then repairs slew and capacitance and then hold, and repairs no setup. At
+the lane, setup on the extracted wires is the work of the threshold-voltage
+ECO before this stage. The top has no such stage, so its setup after
+detailed route stands as routed. The committed script ran on the routed
+trial block at its stock hold margin and found nothing to change (18 s).

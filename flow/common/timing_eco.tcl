@@ -1,10 +1,12 @@
 # Timing ECO on a routed level
 #
-# Sign-off's extraction finds slew, setup and hold misses that the flow's
-# repair on global-route parasitics did not see. This stage repairs them on
+# Sign-off's extraction finds slew and hold misses that the flow's repair
+# on global-route parasitics did not see. This stage repairs them on
 # extracted parasitics under the functional constraints that sign-off
 # reads, moves only new and resized cells, and routes again only the nets
-# whose pins changed or moved.
+# whose pins changed or moved. It repairs no setup (see the repair below):
+# at the lane, the threshold-voltage ECO before it does that on the
+# extracted wires; the top has no such stage yet.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PLATFORM_TCL)
@@ -72,6 +74,13 @@ foreach net [$block getNets] {
 remove_fillers
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
+# The resizer builds its buffer trees from the global routes, so it needs
+# their estimates (without them it falls back to wire-load models and then
+# stops with RSZ-0074 on a net whose route no longer reaches its pins).
+# The extracted values then replace the estimates on every routed net, and
+# a net that the repair changes gets its global-route estimate again.
+estimate_parasitics -global_routing
+read_spef $spef
 
 if {$::env(ECO_STEP) eq "balance"} {
   # At the top, a round of its own balances the clock tree on the extracted
@@ -83,9 +92,14 @@ if {$::env(ECO_STEP) eq "balance"} {
   balance_routed_clock [dict create slow [lane_tree_middle $::env(LANE_LIB_SLOW)] \
     fast [lane_tree_middle $::env(LANE_LIB_FAST)]]
 } else {
-  # Slew and capacitance first, then setup at SS, then hold at every corner
+  # Slew and capacitance first, then hold at every corner. There is no
+  # setup repair here: each move that setup repair tries, even one that it
+  # takes back, leaves the nets it touched on global-route estimates in
+  # place of their extracted values, so the repair chases its own
+  # estimates. On the trial block of the record, its full move set stopped
+  # the run (RSZ-0074, GRT-0013, GRT-0228, a crash), and the sets that ran
+  # made the extracted setup slack of the rerouted block 2 to 3 ps worse.
   repair_design -slew_margin 10 -verbose
-  repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
   repair_timing -hold -hold_margin 5 -verbose
 }
 

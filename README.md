@@ -47,9 +47,11 @@ global route in 61 minutes with -30.2 ps left, once the output FIFO's beat
 counter is held beside `pix_ready`, runs/top-placement.rst), and the ECO
 script now keeps the untouched nets' wires through its incremental global
 route (runs/timing-eco.rst); neither change has yet run through a routed
-ECO round or a sign-off. On a trial block the ECO's repair step stops with
-RSZ-0074, because it repairs without global-route estimates; that fault is
-open (runs/timing-eco.rst).
+ECO round or a sign-off. On a trial block the ECO's repair step stopped with
+RSZ-0074, because it repaired without global-route estimates. It now reads
+those estimates and then the extracted values, and repairs slew and hold
+but no setup, since setup repair on extracted values made the routed trial
+block worse (run eco-gcd, runs/timing-eco.rst).
 signoff/pending lists each miss with its figure and cause, and the table
 gives the specification's targets against what has been measured, with
 the run that measured it (runs/runs.rst describes each run).
