@@ -97,8 +97,8 @@ tile        runs them, on the trial       0074 (settled    repair)
             block at 500 ps, 3 threads    in eco-gcd)
 eco-gcd     ECO script variants on the    variants routed  -151.1    -4,057       +12.1     -         0 after 4     -
             flow's gcd design at 300 ps,  to the end or    (input,   (input)      (input)             passes
-            1 thread (timing-eco.rst,     stopped; no      extracted)                                 (variants
-            eco-gcd)                      setup repair                                                that ran)
+            1 thread (timing-eco.rst,     stopped; no      extract-                                   (variants
+            eco-gcd)                      setup repair     ed)                                        that ran)
                                           kept
 top-eco-    timing ECO on top-5's routed  detailed route   -94.8     -302.5 (8    +5.0      -         0 after 5     -
 trial       database, 12 threads; timing  (80 min), not    (repair)  endpoints,   (repair)            passes
