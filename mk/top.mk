@@ -118,13 +118,14 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb
 
 # Timing ECO on the extracted parasitics and the routed lane's views, which
 # writes the database that the final stage reads: a round that balances the
-# clock tree, then a round of repair on a new extraction. Each round is a
-# target of its own, since each routes the whole top again. They run copies
+# clock tree, then a round of repair on a new extraction (threshold-voltage
+# swaps in place on the setup paths, then slew and hold). Each round is a
+# target of its own, since each routes the top again. They run copies
 # of their scripts, which a later edit can't reach while OpenROAD reads them.
 TOP_LANE_ROUTED := $(TOP_PROJECT)/build/rop_lane/results/asap7/rop_lane/base
 TOP_LOGS := $(TOP_WORK)/logs/asap7/rop_top/base
 $(eval $(call stamp_rule,$(TOP_STAMP)_eco,$(TOP_PROJECT)/flow/common/timing_eco.tcl $(TOP_FLOW)/grt.tcl \
-    $(TOP_FLOW)/clock_balance.tcl $(TOP_FLOW)/eco_clock.tcl \
+    $(TOP_FLOW)/clock_balance.tcl $(TOP_FLOW)/eco_clock.tcl $(TOP_PROJECT)/flow/common/vt_swap.tcl \
     $(TOP_LANE_ROUTED)/rop_lane_slow.lib $(TOP_LANE_ROUTED)/rop_lane_fast.lib))
 $(call stamp,$(TOP_STAMP)_eco): $(TOP_LANE_ROUTED)/rop_lane_slow.lib
 
@@ -135,11 +136,13 @@ top_eco_rounds = set -o pipefail; cd $(FLOW_HOME) && for round in $(1); do \
 	    ECO_OUTPUT=$$output.odb ECO_SDC=$(TOP_SDC) ECO_EARLY_VIEWS=$(TOP_LANE_DIR) \
 	    ECO_LANE_VIEWS=$(TOP_LANE_ROUTED) \
 	    ECO_CLOCK_SCRIPTS='$(TOP_WORK)/scripts/clock_balance.tcl $(TOP_WORK)/scripts/eco_clock.tcl' \
+	    ECO_SETUP_SCRIPT=$(TOP_WORK)/scripts/vt_swap.tcl \
 	    openroad -no_splash -exit -threads $(TOP_CORES) $(TOP_WORK)/scripts/timing_eco.tcl" 2>&1 \
 	    | tee $(TOP_LOGS)/5_4_eco_$${step}_$$output.log || exit 1; \
 	done
 top_eco_scripts = mkdir -p $(TOP_WORK)/scripts && cp $(TOP_PROJECT)/flow/common/timing_eco.tcl \
-	  $(TOP_FLOW)/clock_balance.tcl $(TOP_FLOW)/eco_clock.tcl $(TOP_WORK)/scripts/
+	  $(TOP_FLOW)/clock_balance.tcl $(TOP_FLOW)/eco_clock.tcl $(TOP_PROJECT)/flow/common/vt_swap.tcl \
+	  $(TOP_WORK)/scripts/
 
 $(TOP_RESULTS)/5_4_balanced.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(call stamp,$(TOP_STAMP)_eco)
 	$(TOP_ORFS) vars

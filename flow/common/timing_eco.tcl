@@ -52,6 +52,14 @@ proc summary {label} {
 }
 summary before
 
+# Setup: a level may name a script that repairs setup in place on the
+# extracted values, keeping every wire, ahead of the cells' snapshot below,
+# so that the nets of the cells it swaps are not routed again
+if {$::env(ECO_STEP) eq "repair" && [info exists ::env(ECO_SETUP_SCRIPT)]} {
+  source $::env(ECO_SETUP_SCRIPT)
+  summary "after the in-place setup repair"
+}
+
 # Cells, places and pins before the repair
 set before_master [dict create]
 set before_place [dict create]
