@@ -82,13 +82,18 @@ foreach net [$block getNets] {
 remove_fillers
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
-# The resizer builds its buffer trees from the global routes, so it needs
-# their estimates (without them it falls back to wire-load models and then
-# stops with RSZ-0074 on a net whose route no longer reaches its pins).
+# The resizer builds its buffer trees from the global routes, so repair
+# needs their estimates (without them it falls back to wire-load models and
+# then stops with RSZ-0074 on a net whose route no longer reaches its pins).
 # The extracted values then replace the estimates on every routed net, and
-# a net that the repair changes gets its global-route estimate again.
-estimate_parasitics -global_routing
-read_spef $spef
+# a net that the repair changes gets its global-route estimate again. The
+# balance round measures the clock arrivals once, on the extracted values
+# alone, and edits the clock nets in the database; with the estimates loaded
+# it stopped with EST-0104 (inconsistent parasitics state), so it has none.
+if {$::env(ECO_STEP) ne "balance"} {
+  estimate_parasitics -global_routing
+  read_spef $spef
+}
 
 if {$::env(ECO_STEP) eq "balance"} {
   # At the top, a round of its own balances the clock tree on the extracted
