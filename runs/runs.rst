@@ -82,6 +82,11 @@ lane-8      lane-7's flow from an empty   detailed route   +1.3      0 (flow)   
             build folder, commit          (2 h 37 min);    (flow,                 (flow,              passes        cells at
             d911e12, 10 threads           ECO stopped in   GRT)                   GRT)                (8,866 after  global
                                           its 7th pass                                                the first)    route
+lane-9      lane-8's flow from an empty   routed, GDS,     +4.1      0 (sign-     +6.8 at   0         0 after 8     33,074
+            build folder (commit          views            (sign-    off, SS)     FF                  passes; ECO   cells,
+            78b6641), 10 threads; ECO                      off, SS)                                   11 nets, 0    4,470 um2
+            script of 0d23dc8 at 7                                                                    after 4
+            threads                                                                                   passes
 top-12      commit d911e12 (beat counter  global route     -30.2     -8,731 (459  +10.0     0         -             60,566
             held east), lane-8's          (61 min)         (GRT      endpoints    (GRT                              cells at
             clock-tree views, 4 threads                    repair)   under the    repair)                           global
@@ -282,6 +287,13 @@ rtl-2         make test on the RTL after the change that               all pass:
               rtl-freeze.rst records (output register and skid gates)  per cycle, latency 7), 100% of lines,
                                                                        99.55% of branches, mutants 28 of 30 and
                                                                        18 of 20, 808 s at -j 4
+lane-sign-9a  make signoff-lane on lane-9, -j 7, commit 0d23dc8        SIGNOFF FAIL: 27 pass; electrical fails
+                                                                       only on the pending slew row, under which
+                                                                       nothing fails any more
+lane-sign-9   make signoff-lane on lane-9, -j 7, with that row         SIGNOFF PASS: 28 pass in 597 s; setup
+              removed (the commit after 895b25f)                       +4.1 ps at SS, hold +6.8 ps at FF, worst
+                                                                       slew 279.5 ps at SS (limit 320), 57.04%,
+                                                                       ir 0.34%, 7.03 mW, drc 0, mutants 2 of 2
 flat-trial-1  make check-flat-timing-trial: lane-1 at global route     func SS setup +168 ps, hold +5.7 ps; func
               and top-2, ideal clocks, no parasitics                   FF hold -1.1 ps at su_data[0]; shift FF
                                                                        hold -0.8 ps at scan_in[8]

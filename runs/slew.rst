@@ -60,8 +60,34 @@ the extracted wires) is meant for them. Its trial on top-5's extraction
 cleared the 70 pins over the limit in its own estimate (runs/timing-eco.rst).
 It has not yet run on a top built from the current flow.
 
+Lane after routing (lane-sign-9)
+--------------------------------
+
+Lane-9, built from an empty build folder with the fanout limit of lane-7,
+was routed, passed its threshold-voltage ECO (12 cells to SLVT, no slew
+driver among them) and its timing ECO (repair_design found one net over
+its 10% margin and buffered it with 2 cells). Sign-off then found no pin
+over the limit at any corner or mode (the electrical check's own lines)::
+
+    slew/func/SS    0 pins over; worst _48673_/B1 0.2795 ns (at most 0.32)
+    slew/func/TT    0 pins over; worst _48709_/A2 0.2076 ns (at most 0.32)
+    slew/func/FF    0 pins over; worst place4984/A 0.2002 ns (at most 0.32)
+
+==========================  ===========================  ===========================
+Lane                        lane-sign-5                  lane-sign-9
+==========================  ===========================  ===========================
+Pins over 320 ps at SS      52                           0
+Pins over 320 ps at FF      84                           0
+Worst slew                  352 ps at FF                 279.5 ps at SS
+Utilization                 56.17%                       57.04%
+==========================  ===========================  ===========================
+
+The pending row for the lane's slew was removed, and the run after that
+(lane-sign-9) gave SIGNOFF PASS. The utilization stays within 2 points of
+the 58% target.
+
 Not yet done
 ------------
 
-Neither level has been routed and signed off with these changes, so the
-slew figures after them are still to come.
+The top has not been signed off with these changes, so its slew figures
+after them are still to come.

@@ -272,3 +272,16 @@ the lane, setup on the extracted wires is the work of the threshold-voltage
 ECO before this stage. The top has no such stage, so its setup after
 detailed route stands as routed. The committed script ran on the routed
 trial block at its stock hold margin and found nothing to change (18 s).
+
+The lane's round from make (lane-9)
+-----------------------------------
+
+Lane-9's timing ECO ran from ``make`` to its end with the script of commit
+0d23dc8 at 7 threads, on its own copy of the script in the build folder.
+Its repair step read setup +5.4 ps and hold +6.4 ps on the extracted
+wires, buffered the one net over the slew margin (2 buffers), found no hold
+miss, and routed 11 nets again with every other wire kept: 584, 532, 532
+and then 0 violations in four passes, 29 min 11 s, against 1 h 2 min for
+the lane's fresh detailed route at 10 threads. No DRT-1231 came up. The
+lane's sign-off on the result passed (lane-sign-9, runs/runs.rst).
+

@@ -16,7 +16,9 @@ one lane.
 
 ## Targets and results
 
-This block is not signed off. The RTL is frozen (runs/rtl-freeze.rst, with
+This block is not signed off: the lane passes sign-off (lane-sign-9, SIGNOFF
+PASS, on lane-9 built from an empty build folder), and the top has not
+yet passed. The RTL is frozen (runs/rtl-freeze.rst, with
 three changes since, each for a reason from a report or a review). The
 last complete sign-off runs are on the top built before the second and
 third changes (top-sign-5d, SIGNOFF FAIL) and on lane-5 (lane-sign-5,
@@ -34,7 +36,7 @@ stopped in its second pass. The lane has been routed with its fanout limit
 (lane-7: 0 detailed-route violations after 4 h 17 min), and its
 threshold-voltage ECO then took 12 cells to SLVT for +3.3 ps of setup and
 +6.2 ps of hold on the extracted route; its timing ECO round was stopped
-before it had routed. Neither level has been signed off from the new
+before it had routed. The top has not been signed off from the new
 build. The stage times laid end to end are well over six hours
 (runs/wall-times.rst), mostly in the top's global-route repair, the lane's
 detailed route and the ECO rounds' detailed routes, so a full `make
