@@ -150,9 +150,14 @@ foreach inst [$block getInsts] {
   }
 }
 # The router can find no access point on a pin beside a new or moved cell
-# (DRT-1231), so the cells that abut a change count as changed too. The
-# lanes never do.
+# (DRT-1231), so the cells that abut a change count as changed too, and at
+# the top every cell within ECO_NEIGHBOUR_UM of one: top-13's balance round,
+# with only the abutting cells counted, stopped so in its third pass on a
+# scan input one site from a new cell. The lanes never count as changed.
 set reach 0
+if {[info exists ::env(ECO_NEIGHBOUR_UM)]} {
+  set reach [expr {round($::env(ECO_NEIGHBOUR_UM) * [$block getDbUnitsPerMicron])}]
+}
 set bin_size [expr {10 * [$block getDbUnitsPerMicron]}]
 set bins [dict create]
 foreach name [dict keys $changed_insts] {
@@ -223,21 +228,42 @@ pin_access
 
 # Guides of the changed nets. global_route -end_incremental destroys the
 # wires of every net, and the router then routes the whole block again, so
-# the kept wires leave their nets across it.
-set held {}
-foreach net $kept {
-  set wire [$net getWire]
-  $wire detach
-  lappend held $wire $net
-}
-global_route -end_incremental
-foreach {wire net} $held {
-  $wire attach $net
+# the kept wires leave their nets across it. The router's rip-up-all pass
+# leaves nets with wires alone.
+proc eco_route {kept pin_access_args} {
+  set held {}
+  foreach net $kept {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      $wire detach
+      lappend held $wire $net
+    }
+  }
+  global_route -end_incremental
+  foreach {wire net} $held {
+    $wire attach $net
+  }
+  detailed_route {*}$pin_access_args \
+    -output_drc $::env(REPORTS_DIR)/[file rootname $::env(ECO_OUTPUT)]_eco_drc.rpt -verbose 1
 }
 
-# The router's rip-up-all pass leaves nets with wires alone, and the access
-# points above are reused
-detailed_route -no_pin_access -output_drc $::env(REPORTS_DIR)/[file rootname $::env(ECO_OUTPUT)]_eco_drc.rpt -verbose 1
+# The first route reuses the access points above. If it still stops on a
+# pin without an access point (DRT-1231, whose message names only the
+# code), every net loses its wire and the block is routed again with its
+# access points found anew, as the rounds before the kept wires did.
+if {[catch {eco_route $kept -no_pin_access} message]} {
+  if {![string match *DRT-1231* $message]} {
+    error $message
+  }
+  utl::warn FLW 183 "ECO: a pin without an access point stopped the route; every net is routed again"
+  global_route -start_incremental
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  eco_route {} {}
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
