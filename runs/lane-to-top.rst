@@ -69,8 +69,44 @@ with 203 ps of slew at SS, since an ``ICGx1`` drives the pin's 16.5 fF.
 Sign-off's clock-pin slew limit applies at registers, but the slow edge
 adds to the lane's insertion delay and its spread between corners.
 
+Top-13 after detailed route
+---------------------------
+
+Top-13 (built from an empty build folder on the current flow and lane-9's
+clock-tree views) was routed to 0 violations. A timing session of its own
+on the routed database, with the extraction of the ECO stage, lane-9's
+routed views and the functional constraints, found setup at SS short at 39
+endpoints, 37 of them collect registers of lanes 0 and 8 (the west lanes
+of the two rows), the other two in the export ingress; the worst::
+
+    603.77 ^ g_lane[8].u_lane/clk (rop_lane)            pin slew 159.85 ps
+   1139.60 ^ g_lane[8].u_lane/px_data[0] (rop_lane)     535.83 in the lane
+   1231.08 ^ place17222/Y (BUFx3_ASAP7_75t_L)
+   1327.78 ^ place17221/Y (BUFx3_ASAP7_75t_L)
+   1457.24 ^ place17220/Y (BUFx3_ASAP7_75t_L)
+   1593.05 ^ place17219/Y (BUFx3_ASAP7_75t_L)
+   1632.08 ^ u_collect.collected[256]$_DFF_P_/D          slack -112.26 ps
+   (capture clock 647.6 ps into the cycle, 30 ps uncertainty, 40.8 ps setup)
+
+The wire took 492 ps from the lane's pin to the register's input, against
+the 313.0 ps of wire that the budget derives for 520 um with ``BUFx12f``
+repeaters (Design plan, port budgets). The flow's repair buffered it with
+four ``BUFx3`` cells, each driving 22 to 29 fF at 105 to 137 ps of slew.
+The lane's clock pin also arrives with 160 ps of slew from
+its ``ICGx1`` lane gate, which the ECO's balance round sizes to ``ICGx4``.
+So the collect registers are not too far away and the budget stands; the
+repeater chain is too weak for the wire that the budget assumed.
+
+Hold at FF was short at the lanes' ``op_data`` and ``set_data`` inputs by
+up to 37.3 ps (lane 3's ``set_data[30]``; the report stopped at 40
+endpoints), where the top's clock, balanced
+to the lane's clock-tree views, reaches the routed lane's registers later
+than those views gave.
+
 Not yet done
 ------------
 
-The figure after routing and extraction, sign-off's and flat timing's, are
-still to come on top-10.
+The ECO's repair round swaps the repeaters of these paths to SLVT in
+place, but sizing them up (or placing ``BUFx12f`` repeaters, as the budget
+assumes) is not yet done, and no routed top of this flow has been signed
+off. Sign-off's and flat timing's figures are still to come.

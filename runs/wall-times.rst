@@ -80,3 +80,41 @@ runs/timing-eco.rst and routed the block again from its first pass (9,189
 violations, then 1,388, 1,086, 59, 7, 6, 6); it was still in its stubborn
 passes with 6 violations when the session's runs were stopped, so lane-8
 has no final database and no sign-off.
+
+lane-9 and top-13
+-----------------
+
+Both levels were built again from an empty build folder on a new machine
+of the same kind (15 cores, 48 GB), at commit 78b6641 for the stages up to
+the lane's threshold-voltage ECO and the top's detailed route; the ECO
+rounds ran the scripts of the later commits named in runs/runs.rst. The
+lane's early views came first (4 min 30 s through the lane's clock tree at
+14 threads), then the lane at 10 threads beside the top at 4, and the ECO
+rounds and sign-off at the thread counts given. Times from the flow's logs
+and the run scripts' clocks:
+
+==========================  =========================  ==========================
+Stage                       lane-9                     top-13
+==========================  =========================  ==========================
+Synthesis                   1 min 2 s                  1 min 5 s
+Floorplan                   33 s                       50 s
+Placement with repair       2 min 1 s                  3 min 46 s
+Clock tree with repair      45 s                       11 min 13 s (4 threads)
+Global route with repair    2 min 22 s (10 threads)    34 min 38 s (4 threads)
+Detailed route              1 h 2 min 3 s at 10        1 h 2 min 56 s at 8
+                            threads (8,866, 1,376,     threads (19,490, 2,826,
+                            1,158, 63, ... 0)          1,730, 30, 3, 0)
+Threshold-voltage ECO       about 3 min                -
+Timing ECO                  32 min at 7 threads        see below
+                            (route 29 min 11 s)
+Final and abstract          2 min 24 s                 see below
+Sign-off                    9 min 57 s at -j 7         see below
+==========================  =========================  ==========================
+
+The machine was about two and a half times as fast as the one of lane-8
+and top-12 at the same thread counts (the lane's global route 2 min 22 s
+against 7 min 54 s, its detailed route 1 h 2 min against 2 h 37 min, with
+the same violations in every pass), and the top's global-route repair
+repeated top-12's figures exactly (-30.2 ps, 459 endpoints, 1,095 hold
+buffers).
+
