@@ -99,9 +99,9 @@ repeater chain is too weak for the wire that the budget assumed.
 
 Hold at FF was short at the lanes' ``op_data`` and ``set_data`` inputs by
 up to 37.3 ps (lane 3's ``set_data[30]``; the report stopped at 40
-endpoints), where the top's clock, balanced
-to the lane's clock-tree views, reaches the routed lane's registers later
-than those views gave.
+endpoints). The flow's hold repair had met hold on the lane's clock-tree
+views (+10.0 ps at global route); the difference between those views and
+the routed lane's at these pins has not been traced yet.
 
 Not yet done
 ------------
