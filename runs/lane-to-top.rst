@@ -100,8 +100,10 @@ repeater chain is too weak for the wire that the budget assumed.
 Hold at FF was short at the lanes' ``op_data`` and ``set_data`` inputs by
 up to 37.3 ps (lane 3's ``set_data[30]``; the report stopped at 40
 endpoints). The flow's hold repair had met hold on the lane's clock-tree
-views (+10.0 ps at global route); the difference between those views and
-the routed lane's at these pins has not been traced yet.
+views (+10.0 ps at global route). The routed lane's fast view asks for less
+hold at ``op_data[44]`` than the clock-tree view did (98.0 against 100.4 ps
+in the first table entry), so the miss comes from the top's side of the
+path, its routed wires or its clock; it has not been traced further yet.
 
 Not yet done
 ------------
