@@ -285,3 +285,38 @@ and then 0 violations in four passes, 29 min 11 s, against 1 h 2 min for
 the lane's fresh detailed route at 10 threads. No DRT-1231 came up. The
 lane's sign-off on the result passed (lane-sign-9, runs/runs.rst).
 
+The top's balance round (top-13)
+--------------------------------
+
+Top-13's first balance round ran the script of commit 0d23dc8 at 8
+threads. It first stopped at once with EST-0104 (inconsistent parasitics
+state) inside the clock balance, which edits the clock nets in the
+database after the global-route estimates had been loaded; the balance
+round now loads no estimates (commit 895b25f), and the repair round still
+does. The second try measured the routed clock and padded it (the tool's
+own lines)::
+
+    [INFO FLW-0152] top registers against lane registers routed, before the balance:
+      slow -19.2 ps (top within 272.4, lanes within 29.7) fast +9.6 ps
+    [INFO FLW-0195] routed clock balance: 55 buffers on gates, 89 on leaf nets
+    [INFO FLW-0196] routed clock balance: top registers +10.5 ps (SS) and +26.8 ps (FF)
+      against the lanes once padded, 1 buffers ahead of the lane branch
+    [INFO FLW-0181] ECO: 450 cells new, resized, moved or beside those, 991 nets to route again
+
+Its route, with every other wire kept and only the abutting cells counted
+as changed, left 3,855 violations after its first pass (20 min 25 s) and
+584 after the second, and stopped in the third::
+
+    [ERROR DRT-1231] Pin u_region_table.active_bases\[181\]$_DFF_P_/SI does not
+    have access point
+
+So at the top the abutting-only rule does not hold. The top now counts
+every cell within 3 um of a change as changed (ECO_NEIGHBOUR_UM=3, which
+gave 8,475 cells and 11,181 nets in the third try), the lane keeps the
+abutting-only rule that routed lane-9's round, and a route that still stops
+on DRT-1231 destroys every wire and routes the whole block again, as the
+rounds before the kept wires did (seen to run on the trial block with the
+first route's failure forced). The first pass of the top's kept-wire route
+took as long as a fresh route's first pass, so at the top the kept wires
+save the later passes only.
+
