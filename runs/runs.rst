@@ -294,6 +294,9 @@ rtl-2         make test on the RTL after the change that               all pass:
               rtl-freeze.rst records (output register and skid gates)  per cycle, latency 7), 100% of lines,
                                                                        99.55% of branches, mutants 28 of 30 and
                                                                        18 of 20, 808 s at -j 4
+lane9-checks  make check-reset-lane check-scan-lane check-vt-lane      no unknown output of 3, 4 chains of 933
+              check-lane-utilization lane-check-slices on lane-9       to 934 flops flushed, SLVT 6.35%, 57.04%,
+                                                                       488 slice registers at 0.000 um
 lane-sign-9a  make signoff-lane on lane-9, -j 7, commit 0d23dc8        SIGNOFF FAIL: 27 pass; electrical fails
                                                                        only on the pending slew row, under which
                                                                        nothing fails any more

@@ -11,49 +11,44 @@ compressor. It is built on ASAP7 for 1.06 GHz as sixteen hardened lanes
 
 The routed top (run top-5), drawn from its GDS with the sixteen lanes
 merged in: two rows of eight lanes, the control stripe between them, and
-the top's own north-south wiring on M7. doc/images/lane_routed.png shows
-one lane.
+the top's own north-south wiring on M7. doc/images/lane9_routed.png shows
+one routed lane (lane-9, M2 to M6), and doc/images/lane9_cells.png its cells,
+with the resolve slice registers in red.
 
 ## Targets and results
 
-This block is not signed off: the lane passes sign-off (lane-sign-9, SIGNOFF
-PASS, on lane-9 built from an empty build folder), and the top has not
-yet passed. The RTL is frozen (runs/rtl-freeze.rst, with
-three changes since, each for a reason from a report or a review). The
-last complete sign-off runs are on the top built before the second and
-third changes (top-sign-5d, SIGNOFF FAIL) and on lane-5 (lane-sign-5,
-SIGNOFF OPEN on its slew limit alone); the table's sign-off figures are
-theirs. Since then the flow balances the top's clock leaves at the tree
-and again once routed (runs/top-clock-balance.rst), starts each top scan
-chain on a head flop beside its scan input with the scan ports moved
-beside `clk` (runs/top-scan.rst), holds a fanout limit of 32 in the lane's
-flow constraints (runs/slew.rst), and runs each ECO stage from copies of its
-scripts with a clock round of its own at the top (runs/timing-eco.rst).
-The top has been built again from synthesis on the new RTL and flow
-through global route (top-11): its clock tree left the leaf nets within
-74 ps at SS and its global route has 0 overflow, and its detailed route was
-stopped in its second pass. The lane has been routed with its fanout limit
-(lane-7: 0 detailed-route violations after 4 h 17 min), and its
-threshold-voltage ECO then took 12 cells to SLVT for +3.3 ps of setup and
-+6.2 ps of hold on the extracted route; its timing ECO round was stopped
-before it had routed. The top has not been signed off from the new
-build. The stage times laid end to end are well over six hours
-(runs/wall-times.rst), mostly in the top's global-route repair, the lane's
-detailed route and the ECO rounds' detailed routes, so a full `make
-signoff` from an empty build folder has not been run, and release 1.0 has
-not been made. The routed clock round now also sizes the lanes' clock
-gates up and buffers clock pins over the slew limit (runs/top-clock-balance.rst).
-Since then both levels have been built again from an empty build folder
-(lane-8 routed to 0 violations in 2 h 37 min at 10 threads; top-12 through
-global route in 61 minutes with -30.2 ps left, once the output FIFO's beat
-counter is held beside `pix_ready`, runs/top-placement.rst), and the ECO
-script now keeps the untouched nets' wires through its incremental global
-route (runs/timing-eco.rst); neither change has yet run through a routed
-ECO round or a sign-off. On a trial block the ECO's repair step stopped with
-RSZ-0074, because it repaired without global-route estimates. It now reads
-those estimates and then the extracted values, and repairs slew and hold
-but no setup, since setup repair on extracted values made the routed trial
-block worse (run eco-gcd, runs/timing-eco.rst).
+This block is not signed off. The lane is: lane-9, built from an empty
+build folder on this flow, gives SIGNOFF PASS (lane-sign-9, 28 checks),
+with every own check of the lane passing on its final netlist
+(lane9-checks). The top is not: top-13, built in the same session from an
+empty build folder, is routed to 0 violations, and its timing ECO rounds
+were still running when the session's runs stopped, so it has no final
+database and no sign-off of this flow. The last complete sign-off of a top
+is top-sign-5d (SIGNOFF FAIL), on a top built before the second and third
+RTL changes; the table's top figures are from that run unless a row names
+another. The RTL is frozen (runs/rtl-freeze.rst, with three changes since,
+each for a reason from a report or a review).
+
+Since top-sign-5d the flow balances the top's clock leaves at the tree and
+again once routed (runs/top-clock-balance.rst), starts each top scan chain
+on a head flop beside its scan input (runs/top-scan.rst), holds a fanout
+limit of 32 in the lane's flow constraints (runs/slew.rst, which closed the
+lane's slew), holds the output FIFO's beat counter beside `pix_ready`
+(runs/top-placement.rst), and runs each ECO round from copies of its
+scripts, keeping the untouched nets' wires, repairing slew and hold on
+the extracted values but no setup, and swapping the top's setup paths to
+SLVT in place (runs/timing-eco.rst). The lane's ECO round ran from `make`
+to its end and routed to 0 violations; the top's balance round stopped
+twice (EST-0104, then DRT-1231 under the abutting-only neighbour rule) and
+was running again with the 3 um rule when the runs stopped. On top-13's
+routed database, before its ECO, the worst setup miss is the west lanes'
+pixel outputs into the collect registers (-112.3 ps at SS), whose repeater
+chain is weaker than the budget's wire (runs/lane-to-top.rst).
+
+On this machine the lane took 1 h 2 min of detailed route at 10 threads
+and the top 1 h 3 min at 8, and the top reached global route in 52 minutes
+(runs/wall-times.rst). A full `make signoff` from an empty build folder
+has still not run to its end, and release 1.0 has not been made.
 signoff/pending lists each miss with its figure and cause, and the table
 gives the specification's targets against what has been measured, with
 the run that measured it (runs/runs.rst describes each run).
@@ -63,42 +58,44 @@ the run that measured it (runs/runs.rst describes each run).
 | Sample throughput | at least 16 pixels per cycle | 16.0 | lane-sign-5, top-sign-5 |
 | Resolve throughput | at least 16 pixels per cycle | 16.0 | lane-sign-5, top-sign-5 |
 | Resolve latency | at most 10 cycles | 7 | lane-sign-5, top-sign-5 |
-| Bench runs against the model | every run passes | lane 11 of 11 items, 16 of 16 gate-level runs; top 13 of 13 items, 18 of 18 gate-level runs | lane-sign-5, top-sign-5 |
+| Bench runs against the model | every run passes | lane 11 of 11 items, 16 of 16 gate-level runs; top 13 of 13 items, 18 of 18 gate-level runs | lane-sign-9, top-sign-5 |
 | Mutants caught | 26 of 30, and 14 of 20 in control | top 27 of 30 (3 proved equivalent) and 18 of 20; lane 28 of 30 and 20 of 20; no survivor can change a port of the top (runs/mutants-3.rst) | mutants-3 |
 | Coverage | 90% of lines and branches | top 100% of lines and branches, lane 100% of both | mutants-3 |
-| Lane timing, 0.943 ns | setup and hold slack at least 0 at sign-off, every corner | setup +20.7 ps at SS (TT +90.5 ps, FF +131.3 ps), hold +4.3 ps at FF | lane-sign-5 |
-| Lane clock | port registers near the mean arrival | latency 278 ps, skew 64 ps, port registers within 19.9 ps; sign-off's clocks check passes | lane-sign-5 |
-| Lane slew | at most 320 ps | 52 pins over at SS, 55 at TT, 84 at FF, worst 352 ps (open) | lane-sign-5 |
+| Lane timing, 0.943 ns | setup and hold slack at least 0 at sign-off, every corner | setup +4.1 ps at SS (TT +80.7 ps, FF +122.0 ps), hold +6.8 ps at FF (SS +29.7 ps, TT +16.9 ps) | lane-sign-9 |
+| Lane clock | port registers near the mean arrival | latency 284 ps at SS, skew 54 ps, port registers within 34.6 ps, clock slew 45.5 ps; sign-off's clocks check passes | lane-sign-9 |
+| Lane slew | at most 320 ps | 0 pins over at every corner, worst 279.5 ps at SS | lane-sign-9 |
 | Top timing, 0.943 ns | setup and hold slack at least 0 at sign-off, every corner | setup -122.8 ps at SS (14 endpoints, scan hops and the far lanes' scan inputs), -6.2 ps at TT (1); hold -12.3 ps at SS (4), -18.4 ps at TT (16), -24.6 ps at FF (118 scan hops between slice columns) (open) | top-sign-5, top-sign-5d |
 | Top slew | at most 320 ps | 61 pins over at SS, 22 at TT, 26 at FF, worst 389 ps (open) | top-sign-5, top-sign-5d |
 | Top clock | port registers within 47 ps (5% of the period) of the mean arrival; clock-pin slew at most 60 ps at TT | 440 of 1,906 port registers over at SS (worst 131 ps), 43 at TT, 6 at FF; 5 clock pins over the slew limit at TT, worst 118.7 ps (open) | top-sign-5d |
-| Routing and GDS | clean | lane 0 and top 0 detailed-route violations; drc, lvs and routing pass at both levels (the top's drc over all 410 windows) | lane-5, lane-sign-5, top-5, top-sign-5d |
-| Lane cells | 28,918 planned (the first synthesis, doc/plan.rst), 42,000 locked | 28,918 at synthesis; 33,072 at global route, of which 3,271 are hold delay cells | lane-7 |
+| Routing and GDS | clean | lane 0 detailed-route violations, drc, lvs and routing pass; top-13 routed to 0 violations before its ECO; top-5 0 violations with drc, lvs and routing passing (its drc over all 410 windows) | lane-9, lane-sign-9, top-13, top-5, top-sign-5d |
+| Lane cells | 28,918 planned (the first synthesis, doc/plan.rst), 42,000 locked | 28,918 at synthesis; 33,074 placed and routed (lane-9); 33,072 at global route in lane-7, of which 3,271 were hold delay cells (not counted apart in lane-9) | lane-sign-9, lane-7 |
 | Top cells, own | 38,991 planned (the first synthesis, doc/plan.rst), 36,000 locked with the netlist allowed 1.5 times | 38,709 at synthesis; 60,372 at global route, of which 11,813 are hold delay cells and 94 clock balance buffers (top-5: 63,074 with 12,360 hold delay cells; sign-off's size check passed) | top-10, top-5, top-sign-5 |
-| Lane utilization | 58% | 57.04% at global route (56.17% routed in lane-5) | lane-7, lane5-checks |
+| Lane utilization | 58% | 57.04% routed | lane-sign-9, lane9-checks |
 | Channels between lanes | at most 12 um | 6.048 um | top5-checks |
-| SLVT share | at most 25% at each level | lane 6.92%, top 5.44% (both routed) | lane5-checks, top5-checks |
-| Scan chains | 4 a lane, 16 at the top, all flushed | lane 4 routed; top 16 on the routed top with the routed lanes | lane5-checks, top5-checks |
-| No unknown control output after reset | none | lane 0 of 3 on the routed netlist; top 0 of 53 (RTL) | lane5-checks, top5-checks |
+| SLVT share | at most 25% at each level | lane 6.35% routed; top 5.44% routed | lane9-checks, top5-checks |
+| Scan chains | 4 a lane, 16 at the top, all flushed | lane 4 routed (933 to 934 flops each); top 16 on the routed top with the routed lanes | lane9-checks, top5-checks |
+| No unknown control output after reset | none | lane 0 of 3 on the routed netlist; top 0 of 53 (RTL) | lane9-checks, top5-checks |
 | Bit-slice placement | within 2 um of slot after routing | 488 of 488 registers at 0.000 um in every one of the 16 lane instances | top5-checks |
-| Static IR drop | 0.5% lane, 2.5% top | lane 0.29% (2.0 mV); top VDD and VSS within limit | lane-sign-5, top-sign-5 |
-| Lane power, full-load window | none | 6.93 mW at TT | lane-sign-5 |
+| Static IR drop | 0.5% lane, 2.5% top | lane 0.34% (2.4 mV); top VDD and VSS within limit | lane-sign-9, top-sign-5 |
+| Lane power, full-load window | none | 7.03 mW at TT | lane-sign-9 |
 | Idle power | at most 15% of full load | 10.00% (14.30 of 143.03 mW; lanes 7.54% of 114.81 mW, top 20.01% of 28.22 mW) on the final netlists with the flow's SPEF, every pin annotated | idle-5 |
 | Flat timing across both levels | met | func SS setup -197.8 ps (TNS -1,672 ps; scan_in[15] into lane 15), lane to top -49.4 ps; hold -12.3 ps at SS and -24.6 ps at FF (the top's scan hops); every boundary meets hold (top to lane +14.0 ps, lane to top +23.4 ps, lane to lane +31.7 ps at FF) (open) | flat-5 |
 
-What is open, as sign-off last measured it on top-5 and lane-5: the top's
-setup misses on scan inputs and one lane output into the collect register,
-its hold misses on scan hops between slice columns, the port registers'
-spread about the mean arrival and 5 slow clock pins, its slew misses, the
-RTL comparison, and the lane's slew on its decode nets. Each has a cause in
-a run record and a change in the flow or the RTL since (the clock balance,
-the scan heads, the lane's fanout limit, the RTL's packed arrays), which
-only a sign-off run on the new build can close. The top is built on the
-lane's clock-tree views and signed off with the routed lane's
-(runs/top-rebuild.rst). The ECO stage has not yet run to its end from
-`make` at either level. The top's hand-off views have been written only
-as a trial on copies of top-5's final database and lane-5's views
-(views-top5), not from `make views`.
+What is open: the top. As sign-off last measured it on top-5, the top
+missed setup on scan inputs and one lane output into the collect register,
+hold on scan hops between slice columns, the port registers' spread about
+the mean arrival and 5 slow clock pins, slew, and the RTL comparison. Each
+has a cause in a run record and a change in the flow or the RTL since (the
+clock balance, the scan heads, the RTL's packed arrays), which only a
+sign-off run on a top of the new build can close. Top-13's routed database
+adds the west lanes' pixel paths into the collect registers (-112.3 ps at
+SS before the ECO, runs/lane-to-top.rst) and hold at the lanes' operation
+inputs (-37.3 ps at FF), for the ECO's repair round and the repeater sizing
+still to be done. The top is built on the lane's clock-tree views and
+signed off with the routed lane's (runs/top-rebuild.rst). The ECO stage has
+run to its end from `make` at the lane only. The top's hand-off views have
+been written only as a trial on copies of top-5's final database and
+lane-5's views (views-top5), not from `make views`.
 
 ## Tools
 
