@@ -68,7 +68,7 @@ the run that measured it (runs/runs.rst describes each run).
 | Top slew | at most 320 ps | 61 pins over at SS, 22 at TT, 26 at FF, worst 389 ps (open) | top-sign-5, top-sign-5d |
 | Top clock | port registers within 47 ps (5% of the period) of the mean arrival; clock-pin slew at most 60 ps at TT | 440 of 1,906 port registers over at SS (worst 131 ps), 43 at TT, 6 at FF; 5 clock pins over the slew limit at TT, worst 118.7 ps (open) | top-sign-5d |
 | Routing and GDS | clean | lane 0 detailed-route violations, drc, lvs and routing pass; top-13 routed to 0 violations before its ECO; top-5 0 violations with drc, lvs and routing passing (its drc over all 410 windows) | lane-9, lane-sign-9, top-13, top-5, top-sign-5d |
-| Lane cells | 28,918 planned (the first synthesis, doc/plan.rst), 42,000 locked | 28,918 at synthesis; 33,074 placed and routed (lane-9); 33,072 at global route in lane-7, of which 3,271 were hold delay cells (not counted apart in lane-9) | lane-sign-9, lane-7 |
+| Lane cells | 28,918 planned (the first synthesis, doc/plan.rst), 42,000 locked | 28,918 at synthesis; 33,074 placed and routed, of which 3,272 are hold delay cells (instances named hold*, counted on lane-9's final database) | lane-sign-9, lane-9 |
 | Top cells, own | 38,991 planned (the first synthesis, doc/plan.rst), 36,000 locked with the netlist allowed 1.5 times | 38,709 at synthesis; 60,372 at global route, of which 11,813 are hold delay cells and 94 clock balance buffers (top-5: 63,074 with 12,360 hold delay cells; sign-off's size check passed) | top-10, top-5, top-sign-5 |
 | Lane utilization | 58% | 57.04% routed | lane-sign-9, lane9-checks |
 | Channels between lanes | at most 12 um | 6.048 um | top5-checks |
