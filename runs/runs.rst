@@ -303,7 +303,10 @@ lane-sign-9a  make signoff-lane on lane-9, -j 7, commit 0d23dc8        SIGNOFF F
 lane-sign-9   make signoff-lane on lane-9, -j 7, with that row         SIGNOFF PASS: 28 pass in 597 s; setup
               removed (the commit after 895b25f)                       +4.1 ps at SS, hold +6.8 ps at FF, worst
                                                                        slew 279.5 ps at SS (limit 320), 57.04%,
-                                                                       ir 0.34%, 7.03 mW, drc 0, mutants 2 of 2
+                                                                       ir 0.34%, 7.03 mW, drc 0; mutants 28 of
+                                                                       30 and 20 of 20, with mutants/boxes.v
+                                                                       still an empty file, so the 'tool:' rows
+                                                                       stay
 flat-trial-1  make check-flat-timing-trial: lane-1 at global route     func SS setup +168 ps, hold +5.7 ps; func
               and top-2, ideal clocks, no parasitics                   FF hold -1.1 ps at su_data[0]; shift FF
                                                                        hold -0.8 ps at scan_in[8]
