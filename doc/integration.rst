@@ -12,10 +12,15 @@ render backend, and takes each from the hand-off views described below.
 Ports, formats and registers are given in the Interface, and the reasoning
 behind the floorplan, the clocking and the budgets in the plan.
 
-The block is not yet signed off. The last complete sign-off run of the top
-(top-sign-5d) ended SIGNOFF FAIL, and that of the lane (lane-sign-5) SIGNOFF
-OPEN. Each figure below names the run that measured it, and the runs table
-(Runs) describes the runs. Figures that no run has measured are marked as
+The block is not yet signed off. The lane is: lane-9, built from an empty
+build folder on the current flow, gave SIGNOFF PASS (lane-sign-9). The last
+complete sign-off run of the top (top-sign-5d) ended SIGNOFF FAIL, and the
+top of the current flow (top-13) has been routed but not yet signed off.
+The lane figures below are from lane-5 and lane-sign-5 unless a line names
+lane-9; lane-sign-9 measured setup +4.1 ps at SS, hold +6.8 ps at FF, a
+lane clock latency of 284 ps at SS with 54 ps of skew, and 7.03 mW over the
+full-load window at TT. Each figure below names the run that measured it,
+and the runs table (Runs) describes the runs. Figures that no run has measured are marked as
 not measured.
 
 Outline
