@@ -105,6 +105,24 @@ hold at ``op_data[44]`` than the clock-tree view did (98.0 against 100.4 ps
 in the first table entry), so the miss comes from the top's side of the
 path, its routed wires or its clock; it has not been traced further yet.
 
+Run top13-diag ran the ECO's repair step of commit ff17303 alone on
+top-13's routed database and the extraction above (one thread, outside make,
+stopped once it had printed its repair figures and before its route), to
+see what the repair round does to these paths without the balance round
+before it. Its own lines::
+
+    ECO before                        worst slack max -112.3  min -35.6  tns max -1463.1
+    [INFO FLW-0185] VT swap round 1: 168 cells to SLVT, worst setup -38.5 ps
+    [INFO FLW-0185] VT swap round 2: 0 cells to SLVT, worst setup -38.5 ps
+    ECO after the in-place setup repair  worst slack max -38.5  tns max -86.3
+    [INFO RSZ-0034] Found 63 slew violations.
+    [INFO RSZ-0046] Found 662 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 143 hold buffers.
+
+So the swaps recover 74 ps of the 112 ps, and 38.5 ps stay once every
+swappable cell of the failing paths is SLVT. The rest needs stronger
+repeaters.
+
 Not yet done
 ------------
 

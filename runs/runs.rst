@@ -307,6 +307,10 @@ lane-sign-9   make signoff-lane on lane-9, -j 7, with that row         SIGNOFF P
                                                                        30 and 20 of 20, with mutants/boxes.v
                                                                        still an empty file, so the 'tool:' rows
                                                                        stay
+top13-diag    the ECO's repair step (commit ff17303) alone on          168 cells to SLVT: setup -112.3 to -38.5
+              top-13's routed database and its extraction, 1           ps at SS, TNS -1,463 to -86 ps; 63 slew
+              thread, stopped before its route (lane-to-top.rst)       misses, 662 hold endpoints, 143 hold
+                                                                       buffers
 flat-trial-1  make check-flat-timing-trial: lane-1 at global route     func SS setup +168 ps, hold +5.7 ps; func
               and top-2, ideal clocks, no parasitics                   FF hold -1.1 ps at su_data[0]; shift FF
                                                                        hold -0.8 ps at scan_in[8]
