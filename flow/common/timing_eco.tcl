@@ -243,26 +243,30 @@ proc eco_route {kept pin_access_args} {
   foreach {wire net} $held {
     $wire attach $net
   }
+  file delete -force $::env(REPORTS_DIR)/[file rootname $::env(ECO_OUTPUT)]_eco_drc.rpt
   detailed_route {*}$pin_access_args \
     -output_drc $::env(REPORTS_DIR)/[file rootname $::env(ECO_OUTPUT)]_eco_drc.rpt -verbose 1
 }
 
-# The first route reuses the access points above. If it still stops on a
-# pin without an access point (DRT-1231, whose message names only the
-# code), every net loses its wire and the block is routed again with its
-# access points found anew, as the rounds before the kept wires did.
-if {[catch {eco_route $kept -no_pin_access} message]} {
-  if {![string match *DRT-1231* $message]} {
-    error $message
+# The first route reuses the access points above. A route that stops on a
+# pin without an access point (DRT-1231) stops the round: routing every net
+# again in the same session, tried in top-13's balance round, stalled at
+# 1,076 violations. A round that leaves any violation fails too.
+set drc_report $::env(REPORTS_DIR)/[file rootname $::env(ECO_OUTPUT)]_eco_drc.rpt
+eco_route $kept -no_pin_access
+if {![file exists $drc_report]} {
+  utl::error FLW 187 "ECO: the router wrote no violation report ($drc_report)"
+}
+set violations 0
+set channel [open $drc_report]
+foreach line [split [read $channel] "\n"] {
+  if {[string match "violation type:*" $line]} {
+    incr violations
   }
-  utl::warn FLW 183 "ECO: a pin without an access point stopped the route; every net is routed again"
-  global_route -start_incremental
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  eco_route {} {}
+}
+close $channel
+if {$violations > 0} {
+  utl::error FLW 184 "ECO: $violations routing violations left, see $drc_report"
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
