@@ -95,10 +95,13 @@ top-12      commit d911e12 (beat counter  global route     -30.2     -8,731 (459
 top-13      top-12's flow from an empty   detailed route   -30.2     -8,731 (459  +10.0     0         0 after 6     60,566
             build folder (commit          (1 h 3 min);     (GRT      endpoints    (GRT);              passes        cells at
             78b6641) on lane-9's          balance round    repair);  under the    -35.6               (19,490,      global
-            clock-tree views, 4 threads;  stopped twice    -112.3    50 ps        (routed,            2,826,        route
-            route at 8, ECO rounds at     (EST-0104,       (routed,  margin)      extract)            1,730, 30,
-            14 (commits 895b25f and       DRT-1231), run   extract)                                   3, 0)
-            ff17303)                      again
+            clock-tree views, 4 threads;  stopped (EST-    -112.3    50 ps        (routed,            2,826,        route
+            route at 8, ECO rounds at     0104, DRT-1231   (routed,  margin)      extract)            1,730, 30,
+            14 (commits 895b25f and       twice), wrote    extract)                                   3, 0)
+            ff17303)                      1,076
+                                          violations;
+                                          repair round
+                                          stopped
 eco-route-  commit 3b6882b's ECO route    100 buffers      -         -            -         -         0 after 4     6,447
 tile        on a trial block of 16        routed in 330 s                                             passes (78,   cells
             chained gcd copies, 3         (fresh route                                                21, 15, 0)

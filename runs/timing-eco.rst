@@ -310,13 +310,37 @@ as changed, left 3,855 violations after its first pass (20 min 25 s) and
     [ERROR DRT-1231] Pin u_region_table.active_bases\[181\]$_DFF_P_/SI does not
     have access point
 
-So at the top the abutting-only rule does not hold. The top now counts
-every cell within 3 um of a change as changed (ECO_NEIGHBOUR_UM=3, which
-gave 8,475 cells and 11,181 nets in the third try), the lane keeps the
-abutting-only rule that routed lane-9's round, and a route that still stops
-on DRT-1231 destroys every wire and routes the whole block again, as the
-rounds before the kept wires did (seen to run on the trial block with the
-first route's failure forced). The first pass of the top's kept-wire route
-took as long as a fresh route's first pass, so at the top the kept wires
-save the later passes only.
+So at the top the abutting-only rule does not hold. The third try (commit
+ff17303, 14 threads) counted every cell within 3 um of a change as changed
+(ECO_NEIGHBOUR_UM=3: 8,475 cells, 11,181 nets). Its route left 11,987 and
+then 1,076 violations (12 and 14 minutes) and stopped in the third pass on
+another scan flop of the same table::
+
+    [ERROR DRT-1231] Pin u_region_table.active_rates\[25\]$_DFF_P_/SE does not
+    have access point
+
+So the wider rule does not prevent it either. Both stops come in the third
+pass, on pins of kept nets in ``u_region_table``, which suggests the
+router's later passes rip up kept wires whose pins have no access point
+from the ``pin_access`` run; that has not been confirmed. The script then
+destroyed every wire and routed again in the same session, which went
+20,559, 4,028, 2,914, 1,136, 1,083 and then stayed at 1,076 violations
+(end-of-line spacing on M2 among them) through passes that took under a
+second each, and it wrote its database with those violations (38 min).
+The repair round started on that database: on its new extraction, setup
+read -31.1 ps and hold -21.2 ps, 28 cells to SLVT brought setup to
++8.1 ps with no failing endpoint, repair_design fixed 62 slew misses, and
+hold repair found 293 endpoints but inserted only 4 buffers. It was
+stopped in its route, since its input had routing violations.
+
+The script now fails a round that leaves any routing violation or writes
+no violation report (FLW-0184 and FLW-0187, seen to fail on the trial
+block, one with a violation line added to its report and one with the
+report deleted), and a DRT-1231 stops
+the round instead of rerouting in the same session. The lane keeps the
+abutting-only rule that routed lane-9's round. The access-point stop at
+the top remains open, and the top's ECO rounds have not run to their end.
+The first pass of the top's kept-wire route took as long as a fresh
+route's first pass, so at the top the kept wires save the later passes
+only.
 
