@@ -105,16 +105,28 @@ Detailed route              1 h 2 min 3 s at 10        1 h 2 min 56 s at 8
                             threads (8,866, 1,376,     threads (19,490, 2,826,
                             1,158, 63, ... 0)          1,730, 30, 3, 0)
 Threshold-voltage ECO       about 3 min                -
-Timing ECO                  32 min at 7 threads        see below
-                            (route 29 min 11 s)
-Final and abstract          2 min 24 s                 see below
-Sign-off                    9 min 57 s at -j 7         see below
+Timing ECO                  32 min at 7 threads        balance round 50 min at
+                            (route 29 min 11 s)        8 threads (stopped,
+                                                       DRT-1231), again 70 min
+                                                       at 14 (DRT-1231, then a
+                                                       stalled reroute); repair
+                                                       round stopped in its
+                                                       route
+Final and abstract          2 min 24 s                 not run
+Sign-off                    9 min 57 s at -j 7         not run
 ==========================  =========================  ==========================
 
-The machine was about two and a half times as fast as the one of lane-8
+The machine was two and a half to three times as fast as the one of lane-8
 and top-12 at the same thread counts (the lane's global route 2 min 22 s
 against 7 min 54 s, its detailed route 1 h 2 min against 2 h 37 min, with
 the same violations in every pass), and the top's global-route repair
 repeated top-12's figures exactly (-30.2 ps, 459 endpoints, 1,095 hold
 buffers).
+
+From an empty build folder, the top's detailed route ended 2 h 0 min after
+the first step and the lane's sign-off passed 2 h 17 min after it (the run
+scripts' clocks, 17:54 to 19:54 and 20:11). The top's two ECO
+rounds, its final stage and its sign-off (1 h 46 min at -j 10 on the
+slower machine) have not yet run to their end on this flow, so whether a
+full ``make signoff`` fits six hours is still open.
 

@@ -38,16 +38,19 @@ lane's slew), holds the output FIFO's beat counter beside `pix_ready`
 scripts, keeping the untouched nets' wires, repairing slew and hold on
 the extracted values but no setup, and swapping the top's setup paths to
 SLVT in place (runs/timing-eco.rst). The lane's ECO round ran from `make`
-to its end and routed to 0 violations; the top's balance round stopped
-twice (EST-0104, then DRT-1231 under the abutting-only neighbour rule) and
-was running again with the 3 um rule when the runs stopped. On top-13's
-routed database, before its ECO, the worst setup miss is the west lanes'
-pixel outputs into the collect registers (-112.3 ps at SS), whose repeater
-chain is weaker than the budget's wire (runs/lane-to-top.rst).
+to its end and routed to 0 violations. The top's balance round stopped on
+a pin without an access point (DRT-1231) under both the abutting-cell and
+the 3 um neighbour rule, so the top's ECO rounds have not run to their end;
+the script now fails a round on that stop or on any routing violation left.
+On top-13's routed database, before its ECO, the worst setup miss is the
+west lanes' pixel outputs into the collect registers (-112.3 ps at SS),
+whose repeater chain is weaker than the budget's wire; the repair round's
+SLVT swaps took the balanced top to +8.1 ps by its own figure
+(runs/lane-to-top.rst, runs/timing-eco.rst).
 
 On this machine the lane took 1 h 2 min of detailed route at 10 threads
-and the top 1 h 3 min at 8, and the top reached global route in 52 minutes
-(runs/wall-times.rst). A full `make signoff` from an empty build folder
+and the top 1 h 3 min at 8, and the top's detailed route ended 2 h after
+the first step from an empty build folder (runs/wall-times.rst). A full `make signoff` from an empty build folder
 has still not run to its end, and release 1.0 has not been made.
 signoff/pending lists each miss with its figure and cause, and the table
 gives the specification's targets against what has been measured, with
@@ -91,7 +94,8 @@ sign-off run on a top of the new build can close. Top-13's routed database
 adds the west lanes' pixel paths into the collect registers (-112.3 ps at
 SS before the ECO, runs/lane-to-top.rst) and hold at the lanes' operation
 inputs (-37.3 ps at FF), for the ECO's repair round and the repeater sizing
-still to be done. The top is built on the lane's clock-tree views and
+still to be done, and the access-point stop (DRT-1231) that keeps the
+top's ECO rounds from their end. The top is built on the lane's clock-tree views and
 signed off with the routed lane's (runs/top-rebuild.rst). The ECO stage has
 run to its end from `make` at the lane only. The top's hand-off views have
 been written only as a trial on copies of top-5's final database and
