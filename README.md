@@ -97,7 +97,9 @@ inputs (-37.3 ps at FF), for the ECO's repair round and the repeater sizing
 still to be done, and the access-point stop (DRT-1231) that keeps the
 top's ECO rounds from their end. The top is built on the lane's clock-tree views and
 signed off with the routed lane's (runs/top-rebuild.rst). The ECO stage has
-run to its end from `make` at the lane only. The top's hand-off views have
+run to its end from `make` at the lane only. flow/common/vt_swap.tcl repeats the
+swap procedures of the lane's threshold-voltage ECO script, which is to
+source it once the lane is built again. The top's hand-off views have
 been written only as a trial on copies of top-5's final database and
 lane-5's views (views-top5), not from `make views`.
 
