@@ -154,6 +154,10 @@ mutants-4     the same two commands as mutants-3 on commit f9395d4     the same 
               (RTL and bench unchanged), -j 3 and -j 2, to try the     mutants-3, 973 s and 208 s; mutants/
               'tool:' rows again with signoff 1.6d                     boxes.v is still an empty file in both
                                                                        runs, so the rows stay
+mutants-13    signoff run --only lock,design,mutants -j 12 on the      PASS in 336 s: 27 of 30 caught (3 proved
+              top, commit 3bb08e3 (RTL and bench unchanged), to        equivalent), control 19 of 20 (1 proved
+              try the top's 'tool:' row again                          equivalent); mutants/boxes.v is still an
+                                                                       empty file, so the row stays
 coverage-2    signoff --only coverage on commit 44b28ce                100% of lines, 99.1% of branches
 coverage-3    signoff --only coverage on commit 531209e                100% of lines, 99.55% of branches; the
                                                                        two stall arms of rop_tile_control's LOAD
