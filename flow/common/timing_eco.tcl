@@ -4,9 +4,9 @@
 # on global-route parasitics did not see. This stage repairs them on
 # extracted parasitics under the functional constraints that sign-off
 # reads, moves only new and resized cells, and routes again only the nets
-# whose pins changed or moved. It repairs no setup (see the repair below):
-# at the lane, the threshold-voltage ECO before it does that on the
-# extracted wires; the top has no such stage yet.
+# whose pins changed or moved (at the top, every net from its guides). It
+# repairs no setup with the resizer (see the repair below). The lane's
+# threshold-voltage ECO and the top's in-place swaps do that instead.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PLATFORM_TCL)
@@ -150,14 +150,9 @@ foreach inst [$block getInsts] {
   }
 }
 # The router can find no access point on a pin beside a new or moved cell
-# (DRT-1231), so the cells that abut a change count as changed too, and at
-# the top every cell within ECO_NEIGHBOUR_UM of one: top-13's balance round,
-# with only the abutting cells counted, stopped so in its third pass on a
-# scan input one site from a new cell. The lanes never count as changed.
-set reach 0
-if {[info exists ::env(ECO_NEIGHBOUR_UM)]} {
-  set reach [expr {round($::env(ECO_NEIGHBOUR_UM) * [$block getDbUnitsPerMicron])}]
-}
+# (DRT-1231), so the cells that abut a change count as changed too. The
+# lanes never count as changed.
+set full_route [expr {[info exists ::env(ECO_FULL_ROUTE)] && $::env(ECO_FULL_ROUTE)}]
 set bin_size [expr {10 * [$block getDbUnitsPerMicron]}]
 set bins [dict create]
 foreach name [dict keys $changed_insts] {
@@ -169,7 +164,7 @@ foreach name [dict keys $changed_insts] {
   }
 }
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  if {$full_route || [[$inst getMaster] isBlock]} {
     continue
   }
   set box [$inst getBBox]
@@ -183,8 +178,7 @@ foreach inst [$block getInsts] {
     }
     foreach other [dict get $bins $key] {
       lassign $other x_min y_min x_max y_max
-      if {[$box xMax] + $reach >= $x_min && [$box xMin] - $reach <= $x_max
-          && [$box yMax] + $reach >= $y_min && [$box yMin] - $reach <= $y_max} {
+      if {[$box xMax] >= $x_min && [$box xMin] <= $x_max && [$box yMax] >= $y_min && [$box yMin] <= $y_max} {
         dict set changed_insts [$inst getName] 1
       }
     }
@@ -223,8 +217,17 @@ if {$rerouted == 0 && [dict size $changed_insts] == 0} {
   exit
 }
 
-# Access points of every pin, the new cells' neighbours among them
-pin_access
+# At the top, a route that keeps wires stopped on DRT-1231 on scan pins that
+# no change had touched, so every net is routed again from its guides there,
+# as in the route step, with the router's own pin access.
+set pin_access_args {}
+if {$full_route} {
+  set kept {}
+  utl::info FLW 188 "ECO: every net is routed again from its guides"
+} else {
+  pin_access
+  set pin_access_args -no_pin_access
+}
 
 # Guides of the changed nets. global_route -end_incremental destroys the
 # wires of every net, and the router then routes the whole block again, so
@@ -248,12 +251,11 @@ proc eco_route {kept pin_access_args} {
     -output_drc $::env(REPORTS_DIR)/[file rootname $::env(ECO_OUTPUT)]_eco_drc.rpt -verbose 1
 }
 
-# The first route reuses the access points above. A route that stops on a
-# pin without an access point (DRT-1231) stops the round: routing every net
-# again in the same session, tried in top-13's balance round, stalled at
-# 1,076 violations. A round that leaves any violation fails too.
+# A route that stops on a pin without an access point (DRT-1231) stops the
+# round, and so does one that leaves any violation. Routing every net again
+# in the same session after such a stop stalled at 1,076 violations.
 set drc_report $::env(REPORTS_DIR)/[file rootname $::env(ECO_OUTPUT)]_eco_drc.rpt
-eco_route $kept -no_pin_access
+eco_route $kept $pin_access_args
 if {![file exists $drc_report]} {
   utl::error FLW 187 "ECO: the router wrote no violation report ($drc_report)"
 }
