@@ -446,8 +446,15 @@ module rop_top (
 
     assign cx_across_in[2*CX_W-1:CX_W] = lane_cx_across[CX_W*ACROSS +: CX_W];
 
+    // scan chain head
+    logic scan_head;
+
+    always_ff @(posedge clk) begin
+      scan_head <= scan_in[lane];
+    end
+
     // top scan chain through the lane's four chains
-    assign lane_scan_in[4*lane +: 4] = {lane_scan_out[4*lane +: 3], scan_in[lane]};
+    assign lane_scan_in[4*lane +: 4] = {lane_scan_out[4*lane +: 3], scan_head};
     assign scan_out[lane] = lane_scan_out[4*lane + 3];
 
     rop_lane u_lane (
