@@ -73,8 +73,8 @@ proc edge_column {pins anchor anchor_y x layer low high} {
 
 # West edge, north to south: AHB-Lite, the export pixels of the north lane
 # row, headers, clocks, resets and scan, setup packets, the south row's
-# pixels. The scan ports sit beside clk, where the ungated flops that head
-# and end the chains are placed.
+# pixels. The scan ports sit beside clk, where the ungated flops that end
+# the chains are placed and the stitcher puts the chains' heads.
 set ahb [concat hclk hresetn hsel [bus haddr 12] [bus htrans 2] hwrite [bus hsize 3] \
   hready [bus hwdata 32] [bus hrdata 32] hreadyout hresp]
 set north_pixels {}

@@ -125,15 +125,27 @@ proc port_target {block name} {
   return $bterm
 }
 
-# Placement put each scan port's buffer beside the lane pin that it served,
-# so it moves beside the flop that now takes the port instead.
-proc move_port_buffer {block net flop} {
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-      lassign [$flop getLocation] x y
-      $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
+# Placement put each scan port's buffers between its pin and the cell that
+# they served, so the buffer on the net and any ahead of it back to the port
+# move beside the head or tail that now takes the port.
+proc move_port_buffers {block net flop} {
+  lassign [$flop getLocation] x y
+  while {$net ne "NULL"} {
+    set buffer NULL
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        set buffer $inst
+      }
+    }
+    if {$buffer eq "NULL"} {
+      return
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [[$buffer findITerm A] getNet]
+    if {[llength [$net getBTerms]]} {
+      return
     }
   }
 }
@@ -145,6 +157,22 @@ foreach inst [$block getInsts] {
     dict set lanes [scan $index %d] $inst
   }
 }
+
+# Chain heads: the RTL's scan_head register of each lane, which registers
+# scan_in[i] and drives lane i's scan_in[0]
+set heads [dict create]
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]
+      && [regexp {^g_lane\\?\[(\d+)\\?\]\.scan_head\M} [$inst getName] -> index]} {
+    dict set heads [scan $index %d] $inst
+  }
+}
+for {set chain 0} {$chain < 16} {incr chain} {
+  if {![dict exists $heads $chain]} {
+    utl::error FLW 123 "no scan_head register found for scan chain $chain"
+  }
+}
+set head_names [lmap inst [dict values $heads] {$inst getName}]
 
 # Scan flops by clock domain and place
 set fabric [dict create]
@@ -180,7 +208,7 @@ set second_names [lmap flop [dict values $seconds] {lindex $flop 0}]
 set core_flops {}
 set fabric_flops {}
 dict for {name flop} $flops {
-  if {$name in $second_names} {
+  if {$name in $second_names || $name in $head_names} {
     continue
   }
   if {[dict exists $fabric $name]} {
@@ -190,10 +218,10 @@ dict for {name flop} $flops {
   }
 }
 
-# Heads and tails: the ungated flop nearest each scan input and output, so
-# that the long ways to and from the lane's column run between flops and the
-# port paths stay short. A flop behind a clock gate would take its branch's
-# insertion delay into the port path.
+# Tails: the ungated flop nearest each scan output, so that the long way
+# from the lane's column runs between flops and the port path stays short. A
+# flop behind a clock gate would take its branch's insertion delay into the
+# port path.
 proc pin_centre {block name} {
   set box [[$block findBTerm $name] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -214,20 +242,33 @@ proc nearest_ungated {flops ungated port_x port_y} {
     }
   }
   if {$best eq ""} {
-    utl::error FLW 122 "no ungated flop left for a scan chain's head or tail"
+    utl::error FLW 122 "no ungated flop left for a scan chain's tail"
   }
   return $best
 }
 
-set heads [dict create]
+# Placement may leave a head anywhere between its pin and its lane, while
+# the functional mode times scan_in[i] into the head from a 380 ps input
+# budget. Each head therefore moves to the core's edge beside its pin, and
+# detailed placement legalises it there.
+set core [$block getCoreArea]
+set head_moves [dict create]
+dict for {chain head} $heads {
+  lassign [pin_centre $block "$::env(SCAN_IN_PORT)\[$chain\]"] port_x port_y
+  set x [expr {min(max($port_x, [$core xMin]), [$core xMax] - [[$head getMaster] getWidth])}]
+  set y [expr {min(max($port_y, [$core yMin]), [$core yMax] - [[$head getMaster] getHeight])}]
+  lassign [scan_centre $head] head_x head_y
+  dict set head_moves $chain [expr {(abs($head_x - $port_x) + abs($head_y - $port_y)) / double($dbu)}]
+  $head setLocation $x $y
+  $head setPlacementStatus PLACED
+}
+
 set tails [dict create]
 for {set chain 0} {$chain < 16} {incr chain} {
-  foreach {ends port} [list heads $::env(SCAN_IN_PORT) tails $::env(SCAN_OUT_PORT)] {
-    lassign [pin_centre $block "$port\[$chain\]"] port_x port_y
-    set best [nearest_ungated $core_flops $ungated $port_x $port_y]
-    dict set $ends $chain [lindex $core_flops $best]
-    set core_flops [lreplace $core_flops $best $best]
-  }
+  lassign [pin_centre $block "$::env(SCAN_OUT_PORT)\[$chain\]"] port_x port_y
+  set best [nearest_ungated $core_flops $ungated $port_x $port_y]
+  dict set tails $chain [lindex $core_flops $best]
+  set core_flops [lreplace $core_flops $best $best]
 }
 
 # Core shares: eight columns by x, each split by y between its two lanes,
@@ -255,22 +296,16 @@ for {set column 0} {$column < 8} {incr column} {
   dict set shares $column [by_branch $block [scan_order [lrange $strip $half end] $band south]]
 }
 
-# Chain i: scan_in[i] into its head flop, then lane i's four chains, the
-# top's share, its tail flop, and scan_out[i]. The head takes the net that
-# synthesis drove the lane's first scan input with.
+# Chain i: scan_in[i] into its head, then lane i's four chains, the top's
+# share, its tail flop, and scan_out[i]. The head's SI takes the net of its
+# D, so that it registers scan_in[i] in both modes, and its output already
+# reaches the lane from synthesis.
 for {set chain 0} {$chain < 16} {incr chain} {
   set lane [dict get $lanes $chain]
-  set lane_input [$lane findITerm "$::env(SCAN_IN_PORT)\[0\]"]
-  set port_net [$lane_input getNet]
-  $lane_input disconnect
-  set head [$block findInst [lindex [dict get $heads $chain] 0]]
+  set head [dict get $heads $chain]
+  set port_net [[$head findITerm D] getNet]
   [$head findITerm SI] connect $port_net
-  set head_output [$head findITerm QN]
-  if {[$head_output getNet] eq "NULL"} {
-    $head_output connect [odb::dbNet_create $block "scan_[$head getId]_qn"]
-  }
-  $lane_input connect [$head_output getNet]
-  move_port_buffer $block $port_net $head
+  move_port_buffers $block $port_net $head
   set lane_output [[$lane findITerm "$::env(SCAN_OUT_PORT)\[3\]"] getNet]
   set target [port_target $block "$::env(SCAN_OUT_PORT)\[$chain\]"]
   set old [$target getNet]
@@ -296,7 +331,8 @@ for {set chain 0} {$chain < 16} {incr chain} {
   }
   $target connect $source
   if {[string match *dbITerm* $target]} {
-    move_port_buffer $block [[[$target getInst] findITerm Y] getNet] [$block findInst [lindex [dict get $tails $chain] 0]]
+    move_port_buffers $block [[[$target getInst] findITerm Y] getNet] [$block findInst [lindex [dict get $tails $chain] 0]]
   }
-  puts "Scan chain $chain: head [$head getName], lane $chain, then [llength $order] flops with the tail"
+  puts [format "Scan chain %d: head %s (placed %.1f um from its pin), lane %d, then %d flops with the tail" \
+    $chain [$head getName] [dict get $head_moves $chain] $chain [llength $order]]
 }
