@@ -464,14 +464,24 @@ Scan
 ----
 
 The block has full scan with 16 chains, chain i running from ``scan_in[i]``
-to ``scan_out[i]`` at the west edge. Each chain starts on a head flop of
-the top beside its scan input, runs through the four chains of lane i and
-then through a share of the registers of the top, and ends on a tail flop
-beside its scan output. Head and tail flops are on no clock gate. Chain 0 ends with the ``hclk``
-registers behind a lockup latch (``scan_lockup``) on ``clk``. The latch
-holds the last ``clk`` bit for half a cycle, which keeps the two trees from
-racing for hold in shift. That is why ``scan_out[0]`` is timed on ``hclk``
-and the other scan outputs on ``clk``.
+to ``scan_out[i]`` at the west edge. Each chain starts on its head, a
+register of the top beside its scan input, runs through the four chains of
+lane i and then through a share of the registers of the top, and ends on a
+tail flop beside its scan output. Head and tail flops are on no clock gate.
+Chain 0 ends with the ``hclk`` registers behind a lockup latch
+(``scan_lockup``) on ``clk``. The latch holds the last ``clk`` bit for half
+a cycle, which keeps the two trees from racing for hold in shift. That is
+why ``scan_out[0]`` is timed on ``hclk`` and the other scan outputs on
+``clk``.
+
+The head is a register of the RTL, ``g_lane[i].scan_head``, which takes
+``scan_in[i]`` on ``clk`` in both modes and drives ``scan_in[0]`` of lane i.
+We used to borrow a functional flop of the top as the head and wire the
+lane's scan input to it after placement. The sign-off rtl check compares
+the lanes' inputs in functional mode, where the RTL drove that pin straight
+from the port, so all 16 pins differed. With the head in the RTL both
+netlists have it, and the long way from the west pins to a far lane still
+starts at a register.
 
 The scan flop is the ASAP7 ``SDFHx1``, which has only an inverted output,
 so the chains invert. Each clock gate (``ICGx1``) takes ``scan_en`` as its
@@ -486,6 +496,9 @@ the RTL sees it low.
    * - Part of chain i
      - Flops
      - Run
+   * - The head register
+     - 1
+     - by design
    * - The four chains of lane i
      - 933, 934, 934 and 934, 3,735 in all
      - lane-2, repeated by lane-5
@@ -500,7 +513,9 @@ The share of the top in each chain has not been counted on top-5, and the
 length of a load and its time at the 100 MHz shift clock have not been
 measured either. The last count, on top-3 with an earlier stitch, flushed
 all chains in 4,834 shift cycles. All 16 chains flush through the routed
-netlists of top-5 and lane-5 (top5-checks).
+netlists of top-5 and lane-5 (top5-checks). No top with the head register
+has been routed yet, so its chains have only been counted after placement
+(Top scan structure, section Head register in the RTL).
 
 ==============  ======  ======
 Pin             func    shift

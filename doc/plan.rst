@@ -543,9 +543,12 @@ Full scan uses the ASAP7 ``SDFHx1``, which has only QN, so the chains invert.
 The cells are swapped in by a script on the database after floorplan, and
 the chains are stitched by location after global placement. Clock gates are
 ``ICGx1`` with the test enable on ``scan_en``. Each lane has four chains.
-Each of the sixteen top chains runs through the four chains of one lane and
+Each of the sixteen top chains starts on a head register of the RTL that
+registers its scan input, then runs through the four chains of one lane and
 a share of the registers of the top, about 3,800 flops, which is 38 us a load
-at 10 ns. ``hclk`` registers have a chain of their own or a lockup latch.
+at 10 ns. The head is in the RTL because the sign-off rtl check compares the
+lane's scan input in functional mode, and a head added by the layout made
+that input differ from the RTL. ``hclk`` registers have a chain of their own or a lockup latch.
 ``scan_mode`` only bypasses the reset synchronisers. ``scan_out`` is tied low
 in the RTL and driven by the inserted chains.
 

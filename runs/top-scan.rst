@@ -84,6 +84,52 @@ on a copy of the database with those nets renamed. The routed top-10 keeps
 the clashing names, so its netlist needs the same renaming until the top is
 built again from the clock tree.
 
+Head register in the RTL
+------------------------
+
+The head flop of the fix above was a functional flop of the top, and the
+stitcher wired lane i's ``scan_in[0]`` to its output after placement. The
+RTL drives that pin from ``scan_in[i]``, and the sign-off rtl check compares
+the lanes' inputs in functional mode, so it found 16 of 8,880 macro inputs
+differing from the RTL, the lanes' ``scan_in[0]``. ``[[inserted]]`` ports
+can name only ports of the top, not a macro's pins. On a copy of the routed
+top with those 16 pins wired back to the ``scan_in`` ports the check passed
+all 6 items.
+
+The RTL now has the head. Each lane's generate block holds ``scan_head``, a
+register on ``clk`` with no reset that takes ``scan_in[i]`` and drives the
+lane's ``scan_in[0]``, so the pin has the same source in the RTL and in
+both netlists. The stitcher finds it by name (Yosys calls it
+``g_lane[i].scan_head$_DFF_P_``), connects its SI to the net of its D, so
+that it registers ``scan_in[i]`` in either mode, and leaves the lane pins
+as synthesis wired them. Global placement may leave the head anywhere
+between its pin and its lane, while the functional mode times
+``scan_in[i]`` into it from a 380 ps budget, so the stitcher moves it to the
+core's edge beside its pin, and the port's buffers with it. The functional
+flops that used to be heads now join their column's share. Tails stay as
+they were.
+
+We placed the top on the placeholder lane with the new RTL and stitcher
+(make top-place with TOP_LANE_VIEWS=placeholder, commit 4e47eb2). Global
+placement had left the heads 28 to 359 um from their pins, and after the
+move and detailed placement each head and its port buffers sat within
+4.0 um of its pin. The far chains' port paths keep the two or three buffers
+that timing-driven placement had strung towards the head, now side by side
+beside the pin. A probe of the placed database found each head's D and SI
+on one net from its port, each lane's ``scan_in[0]`` driven from its head
+through one inverter and the resizer's repeaters, and every other lane scan
+input still on the lane's previous scan output. The scan flush on that
+placement, with the lanes' chains traced from the routed lane's netlist
+(933, 934, 934 and 934 flops), flushed all 16 chains in 4,835 shift cycles.
+Chain 0 is 4,809 flops long with the hclk flops, chains 8 and 12 are 4,334
+and the others 4,335.
+
+The lanes' ``scan_in[0]`` pins now have the same driver in the synthesized
+and the final netlist as well, which should also clear the equiv difference
+on those pins (Top routing, section Sign-off of the routed top). No top with
+the head register has been routed or signed off yet, so neither check has
+judged it.
+
 Not yet done
 ------------
 

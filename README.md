@@ -31,9 +31,9 @@ each for a reason from a report or a review).
 
 Since top-sign-5d the flow balances the top's clock leaves at the tree and
 again once routed (runs/top-clock-balance.rst), starts each top scan chain
-on a head flop beside its scan input (runs/top-scan.rst), holds a fanout
-limit of 32 in the lane's flow constraints (runs/slew.rst, which closed the
-lane's slew), holds the output FIFO's beat counter beside `pix_ready`
+on a head register of the RTL beside its scan input (runs/top-scan.rst),
+holds a fanout limit of 32 in the lane's flow constraints (runs/slew.rst,
+which closed the lane's slew), holds the output FIFO's beat counter beside `pix_ready`
 (runs/top-placement.rst), and runs each ECO round from copies of its
 scripts, keeping the untouched nets' wires, repairing slew and hold on
 the extracted values but no setup, and swapping the top's setup paths to
