@@ -133,7 +133,9 @@ foreach inst [$block getInsts] {
     lappend placed $name
   }
 }
-set_placement_padding -instances [get_cells $placed] -left 1 -right 1
+# get_cells misses names with escaped brackets (the lane gates), so the
+# cells are looked up one by one
+set_placement_padding -instances [lmap name $placed {sta::find_instance $name}] -left 1 -right 1
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -199,7 +201,7 @@ foreach net [$block getNets] {
     }
   }
   set wire [$net getWire]
-  if {$dirty && $wire ne "NULL"} {
+  if {($dirty || $full_route) && $wire ne "NULL"} {
     odb::dbWire_destroy $wire
   } elseif {$wire ne "NULL"} {
     lappend kept $net
@@ -217,8 +219,10 @@ if {$rerouted == 0 && [dict size $changed_insts] == 0} {
   exit
 }
 
-# At the top, a route that keeps wires stopped on DRT-1231 on scan pins that
-# no change had touched, so every net is routed again from its guides there,
+# At the top, a route that kept wires stopped on DRT-1231 in its third pass
+# on scan pins that no change had touched, also once global routing had
+# ended (which leaves the wires of unchanged nets in place). So every wire
+# there is destroyed above and every net is routed again from its guides,
 # as in the route step, with the router's own pin access.
 set pin_access_args {}
 if {$full_route} {
