@@ -158,6 +158,19 @@ mutants-13    signoff run --only lock,design,mutants -j 12 on the      PASS in 3
               top, commit 3bb08e3 (RTL and bench unchanged), to        equivalent), control 19 of 20 (1 proved
               try the top's 'tool:' row again                          equivalent); mutants/boxes.v is still an
                                                                        empty file, so the row stays
+top14-rtl     signoff run --only rtl -j 2 on top-13's routed database  OPEN, 4 of 6 items: 16 of 8,880 lane inputs
+              (5_3_fillcell), through a copy of signoff/rop_top.toml   differ from the RTL, every lane's
+              in build/ (not committed) whose odb is that database     ``scan_in[0]``; 18 registers undecided with
+                                                                       those differences elsewhere (107 s)
+top14-rtl-2   the same with ``g_lane*/scan_in*`` added to the copy's   the check stops: the pattern matches no
+              ``[[inserted]]`` ports                                   port of the final netlist
+top14-rtl-3   the same on a copy of that database whose 16 lane        PASS, 6 of 6 items in 71 s
+              ``scan_in[0]`` pins are wired back to the ``scan_in``
+              ports, as the RTL has them
+lane-sign-10  make signoff-lane at -j 5 on lane-10 (commit 27b6fa4)    SIGNOFF PASS, 28 checks in 705 s, every
+                                                                       figure as lane-sign-9; mutants/boxes.v
+                                                                       is still an empty file, so the lane's
+                                                                       'tool:' row stays
 coverage-2    signoff --only coverage on commit 44b28ce                100% of lines, 99.1% of branches
 coverage-3    signoff --only coverage on commit 531209e                100% of lines, 99.55% of branches; the
                                                                        two stall arms of rop_tile_control's LOAD

@@ -344,3 +344,43 @@ The first pass of the top's kept-wire route took as long as a fresh
 route's first pass, so at the top the kept wires save the later passes
 only.
 
+
+Full route at the top (top-14)
+------------------------------
+
+Top-14 is top-13's routed database taken through the ECO rounds again,
+now with every net routed from its guides. The first try (commit 27b6fa4,
+10 threads) left the unchanged nets' wires alone by mistake. We had assumed
+that ``global_route -end_incremental`` destroys every wire, but a session
+that only starts and ends the incremental route on top-13's database kept
+all 68,614 wired nets. That try left 1,104 violations after its first pass,
+where a route from scratch starts near 19,500, and stopped in its third
+pass on the same pin as before::
+
+    [ERROR DRT-1231] Pin u_region_table.active_bases\[181\]$_DFF_P_/SI does not
+    have access point
+
+The placement within 3 um of that flop was the same before and after the
+balance round, so no new cell took its access. The stop comes with kept
+wires, and the script now destroys every wire at the top before routing
+(commit 17be7e8). The balance round then ran from make to its end at 12
+threads in 47 minutes, with the same balance as top-13 (55 buffers on
+gates, 89 on leaf nets, 16 lane gates to x4). Its route went from scratch
+as the route step does and ended clean in 43 min 6 s:
+
+======================  ==================  ==================
+Pass                    top-13 route step   top-14 balance
+                        (8 threads)         round (12 threads)
+======================  ==================  ==================
+1                       19,490              19,430
+2                       2,826               3,045
+3                       1,730               1,794
+4                       30                  63
+5                       3                   5
+6                       0                   5
+7                       -                   0
+Wall time               1 h 2 min 56 s      43 min 6 s
+======================  ==================  ==================
+
+By the repair's own estimates after the round, setup was -41.3 ps and hold
+-17.2 ps. The repair round reads its own extraction of this database.
