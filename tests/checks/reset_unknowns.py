@@ -60,7 +60,9 @@ def main():
     simulation = work / f"{bench}.vvp"
     result = subprocess.run(["iverilog", "-g2012", "-o", str(simulation), "-s", bench] + sources,
                             capture_output=True, text=True)
-    errors = [line for line in result.stderr.splitlines() if re.search(r"\berror\b", line, re.I)]
+    # Icarus warns about the $error of an assertion too, so warnings are no errors
+    errors = [line for line in result.stderr.splitlines()
+              if re.search(r"\berror\b", line, re.I) and not re.search(r"\bwarning\b", line, re.I)]
     if result.returncode != 0 or errors:
         print("\n".join(errors[:20] or result.stderr.splitlines()[-20:]))
         raise SystemExit("RESET CHECK FAIL: the simulation does not compile")
