@@ -95,6 +95,37 @@ if {$::env(ECO_STEP) ne "balance"} {
   read_spef $spef
 }
 
+# Drivers that repair_design leaves over the slew limit get the next
+# stronger buffer or inverter. It left top-14's BUFx2 into a lane 190 um
+# away at 322 ps.
+proc eco_upsize_slew_drivers {} {
+  set block [ord::get_db_block]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name pin]} {
+      continue
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![[$inst findITerm $pin] isOutputSignal]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV)x(\d+)[a-z]*_ASAP7_75t_(\S+)$} $master -> kind size vt]} {
+      continue
+    }
+    foreach stronger {4f 6f 8 12f 16f} {
+      set twin ${kind}x${stronger}_ASAP7_75t_$vt
+      if {[scan $stronger %d] > $size && [[ord::get_db] findMaster $twin] ne "NULL"} {
+        replace_cell $name $twin
+        utl::info FLW 189 "ECO: $name $master to $twin for slew"
+        break
+      }
+    }
+  }
+}
+
 if {$::env(ECO_STEP) eq "balance"} {
   # At the top, a round of its own balances the clock tree on the extracted
   # wires, its gated branches against each other and the lanes against the
@@ -113,7 +144,12 @@ if {$::env(ECO_STEP) eq "balance"} {
   # the run (RSZ-0074, GRT-0013, GRT-0228, a crash), and the sets that ran
   # made the extracted setup slack of the rerouted block 2 to 3 ps worse.
   repair_design -slew_margin 10 -verbose
-  repair_timing -hold -hold_margin 5 -verbose
+  eco_upsize_slew_drivers
+  set hold_margin 5
+  if {[info exists ::env(ECO_HOLD_MARGIN)]} {
+    set hold_margin $::env(ECO_HOLD_MARGIN)
+  }
+  repair_timing -hold -hold_margin $hold_margin -verbose
 }
 
 # Legalise only the new and resized cells. A new cell that abuts a flop
@@ -233,10 +269,8 @@ if {$full_route} {
   set pin_access_args -no_pin_access
 }
 
-# Guides of the changed nets. global_route -end_incremental destroys the
-# wires of every net, and the router then routes the whole block again, so
-# the kept wires leave their nets across it. The router's rip-up-all pass
-# leaves nets with wires alone.
+# Guides of the changed nets. The kept wires stay off their nets while the
+# incremental global route ends, and the router leaves nets with wires alone.
 proc eco_route {kept pin_access_args} {
   set held {}
   foreach net $kept {

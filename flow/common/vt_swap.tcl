@@ -9,7 +9,10 @@
 # the margin of failing; flops, clock gates, latches and physical cells keep
 # their masters.
 
-set vt_swap_margin 3.0
+# Every net at the top is routed again after the swaps. top-14's repair
+# round swapped to +3.4 ps on its extraction, and sign-off read -6.1 ps on
+# the rerouted px path, so the swaps leave more room than that.
+set vt_swap_margin 12.0
 set vt_swap_rounds 6
 
 proc vt_pin_shapes {mterm} {
