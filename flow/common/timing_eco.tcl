@@ -95,6 +95,37 @@ if {$::env(ECO_STEP) ne "balance"} {
   read_spef $spef
 }
 
+# Drivers that repair_design leaves over the slew limit get the next
+# stronger buffer or inverter. It left top-14's BUFx2 into a lane 190 um
+# away at 322 ps.
+proc eco_upsize_slew_drivers {} {
+  set block [ord::get_db_block]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name pin]} {
+      continue
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![[$inst findITerm $pin] isOutputSignal]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV)x(\d+)[a-z]*_ASAP7_75t_(\S+)$} $master -> kind size vt]} {
+      continue
+    }
+    foreach stronger {4f 6f 8 12f 16f} {
+      set twin ${kind}x${stronger}_ASAP7_75t_$vt
+      if {[scan $stronger %d] > $size && [[ord::get_db] findMaster $twin] ne "NULL"} {
+        replace_cell $name $twin
+        utl::info FLW 189 "ECO: $name $master to $twin for slew"
+        break
+      }
+    }
+  }
+}
+
 if {$::env(ECO_STEP) eq "balance"} {
   # At the top, a round of its own balances the clock tree on the extracted
   # wires, its gated branches against each other and the lanes against the
@@ -113,7 +144,12 @@ if {$::env(ECO_STEP) eq "balance"} {
   # the run (RSZ-0074, GRT-0013, GRT-0228, a crash), and the sets that ran
   # made the extracted setup slack of the rerouted block 2 to 3 ps worse.
   repair_design -slew_margin 10 -verbose
-  repair_timing -hold -hold_margin 5 -verbose
+  eco_upsize_slew_drivers
+  set hold_margin 5
+  if {[info exists ::env(ECO_HOLD_MARGIN)]} {
+    set hold_margin $::env(ECO_HOLD_MARGIN)
+  }
+  repair_timing -hold -hold_margin $hold_margin -verbose
 }
 
 # Legalise only the new and resized cells. A new cell that abuts a flop
@@ -133,7 +169,9 @@ foreach inst [$block getInsts] {
     lappend placed $name
   }
 }
-set_placement_padding -instances [get_cells $placed] -left 1 -right 1
+# get_cells misses names with escaped brackets (the lane gates), so the
+# cells are looked up one by one
+set_placement_padding -instances [lmap name $placed {sta::find_instance $name}] -left 1 -right 1
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -199,7 +237,7 @@ foreach net [$block getNets] {
     }
   }
   set wire [$net getWire]
-  if {$dirty && $wire ne "NULL"} {
+  if {($dirty || $full_route) && $wire ne "NULL"} {
     odb::dbWire_destroy $wire
   } elseif {$wire ne "NULL"} {
     lappend kept $net
@@ -217,8 +255,10 @@ if {$rerouted == 0 && [dict size $changed_insts] == 0} {
   exit
 }
 
-# At the top, a route that keeps wires stopped on DRT-1231 on scan pins that
-# no change had touched, so every net is routed again from its guides there,
+# At the top, a route that kept wires stopped on DRT-1231 in its third pass
+# on scan pins that no change had touched, also once global routing had
+# ended (which leaves the wires of unchanged nets in place). So every wire
+# there is destroyed above and every net is routed again from its guides,
 # as in the route step, with the router's own pin access.
 set pin_access_args {}
 if {$full_route} {
@@ -229,10 +269,8 @@ if {$full_route} {
   set pin_access_args -no_pin_access
 }
 
-# Guides of the changed nets. global_route -end_incremental destroys the
-# wires of every net, and the router then routes the whole block again, so
-# the kept wires leave their nets across it. The router's rip-up-all pass
-# leaves nets with wires alone.
+# Guides of the changed nets. The kept wires stay off their nets while the
+# incremental global route ends, and the router leaves nets with wires alone.
 proc eco_route {kept pin_access_args} {
   set held {}
   foreach net $kept {
