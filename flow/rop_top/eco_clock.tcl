@@ -159,9 +159,11 @@ proc balance_routed_clock {middles} {
 # which leaves a register's clock pin over 60 ps at TT. Each such pin gets a
 # buffer beside it. This runs after the balance, because a net that gains a
 # buffer loses its extracted wires, and it moves those registers later by
-# about one buffer's step. 80 ps at SS stands for the 60 ps at TT.
+# about one buffer's step. A clock pin's slew at SS reads only about 5%
+# over TT (top-sign-14's 19 pins over 60 ps at TT read 60 to 80 ps at SS),
+# so the limit is 55 ps at SS, which leaves room for the route after it.
 proc buffer_slow_clock_pins {} {
-  set limit [sta::time_sta_ui 80e-12]
+  set limit [sta::time_sta_ui 55e-12]
   set pins {}
   foreach pin [get_pins -hierarchical */CLK] {
     set slew [get_property $pin slew_max]
@@ -178,5 +180,5 @@ proc buffer_slow_clock_pins {} {
       -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]]
     lappend ::clock_balance::added [get_full_name $buffer]
   }
-  utl::info FLW 198 "routed clock balance: [llength $pins] clock pins over 80 ps at SS, each given a buffer"
+  utl::info FLW 198 "routed clock balance: [llength $pins] clock pins over 55 ps at SS, each given a buffer"
 }
