@@ -102,6 +102,22 @@ top-13      top-12's flow from an empty   detailed route   -30.2     -8,731 (459
                                           violations;
                                           repair round
                                           stopped
+lane-10     lane-9's database through     routed, GDS,     +4.1      0 (sign-     +6.8 at   0         0 after 4     33,074
+            the ECO, final and views      views            (sign-    off, SS)     FF                  passes (as    cells
+            again on the script of                         off, SS)                                   lane-9)
+            27b6fa4, 7 threads: libs,
+            LEF and netlist equal
+            lane-9's byte for byte
+top-14      top-13's routed database      routed, GDS      -6.1      -6.1 (1      -2.8 at   0         0 after 7     -
+            through both ECO rounds,                       (sign-    endpoint,    FF (6               passes in
+            every net routed from                          off, SS)  sign-off)    end-                each round
+            scratch (commits 17be7e8                                              points)
+            and earlier), balance at
+            12 threads, repair at 14
+top-15      top-14's balanced database    repair round     -         -            -         -         -             -
+            through the repair round      running at
+            again with the margins of     this record
+            bca72d4, 8 threads
 eco-route-  commit 3b6882b's ECO route    100 buffers      -         -            -         -         0 after 4     6,447
 tile        on a trial block of 16        routed in 330 s                                             passes (78,   cells
             chained gcd copies, 3         (fresh route                                                21, 15, 0)

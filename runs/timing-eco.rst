@@ -384,3 +384,41 @@ Wall time               1 h 2 min 56 s      43 min 6 s
 
 By the repair's own estimates after the round, setup was -41.3 ps and hold
 -17.2 ps. The repair round reads its own extraction of this database.
+
+The repair round (top-14, 14 threads, commit 17be7e8) read setup -30.8 ps
+and hold -20.9 ps on its own extraction of the balanced database. 24 cells
+to SLVT took setup to +3.4 ps, repair_design fixed the slew of 62 pins but
+one, and hold repair found 283 endpoints and inserted 35 buffers. The
+route from scratch went 19,595, 2,951, 1,843, 55, 1, 1 and 0 violations in
+36 min 56 s, and the round took 41 min 41 s from make. The final stage then
+took 6 min 47 s.
+
+Sign-off of that top (top-sign-14) found only small misses in timing:
+
+==================  ===================  ===================
+Figure              top-sign-5d          top-sign-14
+==================  ===================  ===================
+Setup at SS         -122.8 ps, 14        -6.1 ps, 1 endpoint
+                    endpoints            (lane 8's px_data[2]
+                                         into the collect
+                                         register)
+Setup at TT         -6.2 ps              +127.3 ps
+Setup at FF         met                  +176.3 ps
+Hold at SS          -12.3 ps             +0.3 ps
+Hold at TT          -18.4 ps             +10.3 ps
+Hold at FF          -24.6 ps, 118        -2.8 ps, 6 endpoints
+                    endpoints            (8.6 ps in all, scan
+                                         hops in the output
+                                         FIFO)
+Slew over 320 ps    61 pins at SS        1 pin at SS
+                                         (place16248/Y,
+                                         321.5 ps)
+==================  ===================  ===================
+
+So the repair round's margins were too thin for a route from scratch. Its
+swaps ended 3.4 ps from the limit before the reroute, the hold repair
+worked to 5 ps, and repair_design left one BUFx2 that drives a lane input
+190 um away. The round now swaps to 12 ps, repairs the top's hold to 10 ps,
+and gives any driver still over the slew limit the next stronger buffer
+(commit bca72d4). That last step, tried on top-14's final database with
+sign-off's SS parasitics, took place16248 to BUFx4f and left no pin over.
