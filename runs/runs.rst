@@ -183,6 +183,23 @@ top14-rtl-2   the same with ``g_lane*/scan_in*`` added to the copy's   the check
 top14-rtl-3   the same on a copy of that database whose 16 lane        PASS, 6 of 6 items in 71 s
               ``scan_in[0]`` pins are wired back to the ``scan_in``
               ports, as the RTL has them
+top-sign-14   signoff run on top-14 at -j 8 (commit 17be7e8), with     SIGNOFF FAIL: 24 pass; failed equiv,
+              lane-10's views                                          slack, clocks, record; open rtl,
+                                                                       electrical. Setup -6.1 ps at SS (1
+                                                                       endpoint), +127.3 ps at TT; hold -2.8
+                                                                       ps at FF (6), +0.3 ps at SS; 1 pin over
+                                                                       the slew limit (321.5 ps); port
+                                                                       registers within 46.9 ps; 19 clock pins
+                                                                       over 60 ps at TT (worst 75.5 ps); drc
+                                                                       (410 windows), lvs, routing, ir (1.06%),
+                                                                       gatesim 18 of 18, mutants pass; 62 min
+top14-checks  make checks on top-14's and lane-10's final databases;   reset: top 0 of 53 (RTL, after the
+              make check-slices-instances on top-14                    check's fix in ec89fa4), lane 0 of 3;
+                                                                       4 lane chains and 16 top chains
+                                                                       flushed (4,808, 4,334 and 4,333 flops);
+                                                                       SLVT 6.35% lane, 6.45% top; 57.04%;
+                                                                       channels 6.048 um; 488 slice registers
+                                                                       at 0.000 um in each of 16 lanes
 lane-sign-10  make signoff-lane at -j 5 on lane-10 (commit 27b6fa4)    SIGNOFF PASS, 28 checks in 705 s, every
                                                                        figure as lane-sign-9; mutants/boxes.v
                                                                        is still an empty file, so the lane's
