@@ -130,3 +130,33 @@ rounds, its final stage and its sign-off (1 h 46 min at -j 10 on the
 slower machine) have not yet run to their end on this flow, so whether a
 full ``make signoff`` fits six hours is still open.
 
+
+top-14
+------
+
+The ECO rounds, final stage and sign-off of top-14 ran on top-13's routed
+database in the next session on the same machine (its build folder had
+been kept), with the flow of commits 27b6fa4 and 17be7e8. The lane's ECO,
+final stage and views were run again first (lane-10, 7 threads), with
+results equal to lane-9's. Times from the make logs and the run scripts'
+clocks:
+
+============================  ==============================================
+Stage                         top-14
+============================  ==============================================
+Balance round                 47 min at 12 threads (route from scratch
+                              43 min 6 s)
+Repair round                  41 min 41 s at 14 threads (route from scratch
+                              36 min 56 s)
+Final (fill, report, GDS)     6 min 47 s
+Sign-off                      62 min at -j 8 (drc 62 min of it, clocks
+                              44 min)
+============================  ==============================================
+
+Both rounds now route the whole top from its guides, so each costs about
+two thirds of the first detailed route. With the other stages as in
+top-13 (through detailed route 2 h 0 min from an empty folder), a top
+from an empty build folder reaches sign-off in about 3 h 40 min and its
+sign-off ends after about 4 h 45 min, within the six hours, while the
+lane's whole flow and sign-off (2 h 17 min) run beside it. No single
+``make signoff`` from an empty build folder has run yet to show that.

@@ -17,40 +17,45 @@ with the resolve slice registers in red.
 
 ## Targets and results
 
-This block is not signed off. The lane is: lane-9, built from an empty
-build folder on this flow, gives SIGNOFF PASS (lane-sign-9, 28 checks),
-with every own check of the lane passing on its final netlist
-(lane9-checks). The top is not: top-13, built in the same session from an
-empty build folder, is routed to 0 violations, and its timing ECO rounds
-were still running when the session's runs stopped, so it has no final
-database and no sign-off of this flow. The last complete sign-off of a top
-is top-sign-5d (SIGNOFF FAIL), on a top built before the second and third
-RTL changes; the table's top figures are from that run unless a row names
-another. The RTL is frozen (runs/rtl-freeze.rst, with three changes since,
-each for a reason from a report or a review).
+This block is not signed off. The lane is: lane-10, on the current ECO
+script, gives SIGNOFF PASS (lane-sign-10, 28 checks, the same figures as
+lane-sign-9), and every own check of the lane passes on its final netlist
+(top14-checks). The top is not. top-14, which is top-13's routed database
+taken through both ECO rounds of this flow, gives SIGNOFF FAIL
+(top-sign-14) with 24 checks passing, drc over 410 windows, lvs, routing,
+the static drop, gatesim and mutants among them. What fails is small: setup
+-6.1 ps at SS on one lane output into the collect register, hold -2.8 ps at
+FF on six scan hops in the output FIFO, one pin 1.5 ps over the slew limit,
+19 clock pins over 60 ps at TT (worst 75.5 ps), and the RTL comparison and
+equivalence on the lanes' `scan_in[0]` pins, which the layout wired to a
+head flop that the RTL did not have. The table's top figures are from
+top-sign-14 unless a row names another run. The RTL is frozen
+(runs/rtl-freeze.rst, with four changes since, each for a reason from a
+report or a review). The fourth, the scan head register, came after
+top-14, so the top has to be built again from synthesis.
 
 Since top-sign-5d the flow balances the top's clock leaves at the tree and
 again once routed (runs/top-clock-balance.rst), starts each top scan chain
-on a head flop beside its scan input (runs/top-scan.rst), holds a fanout
-limit of 32 in the lane's flow constraints (runs/slew.rst, which closed the
-lane's slew), holds the output FIFO's beat counter beside `pix_ready`
+on a head register of the RTL beside its scan input (runs/top-scan.rst),
+holds a fanout limit of 32 in the lane's flow constraints (runs/slew.rst),
+holds the output FIFO's beat counter beside `pix_ready`
 (runs/top-placement.rst), and runs each ECO round from copies of its
-scripts, keeping the untouched nets' wires, repairing slew and hold on
-the extracted values but no setup, and swapping the top's setup paths to
-SLVT in place (runs/timing-eco.rst). The lane's ECO round ran from `make`
-to its end and routed to 0 violations. The top's balance round stopped on
-a pin without an access point (DRT-1231) under both the abutting-cell and
-the 3 um neighbour rule, so the top's ECO rounds have not run to their end;
-the script now fails a round on that stop or on any routing violation left.
-On top-13's routed database, before its ECO, the worst setup miss is the
-west lanes' pixel outputs into the collect registers (-112.3 ps at SS),
-whose repeater chain is weaker than the budget's wire; the repair round's
-SLVT swaps took the balanced top to +8.1 ps by its own figure
-(runs/lane-to-top.rst, runs/timing-eco.rst).
+scripts (runs/timing-eco.rst). At the lane a round keeps the untouched
+nets' wires. At the top every wire is destroyed and every net is routed
+again from its guides, because kept wires stopped the router on pins
+without an access point (DRT-1231). Both of top-14's rounds ran from
+`make` and routed to 0 violations, in 43 and 37 minutes. The repair round
+swaps setup paths to SLVT in place and repairs slew and hold. After
+top-sign-14 it swaps to a 12 ps margin, repairs the top's hold to 10 ps,
+upsizes any driver still over the slew limit, and the balance round
+buffers clock pins over 55 ps at SS. top-15 runs the new repair round on
+top-14's balanced database. Its figures are in runs/runs.rst where it
+finished.
 
-On this machine the lane took 1 h 2 min of detailed route at 10 threads
-and the top 1 h 3 min at 8, and the top's detailed route ended 2 h after
-the first step from an empty build folder (runs/wall-times.rst). A full `make signoff` from an empty build folder
+On this machine the top's detailed route ended 2 h after the first step
+from an empty build folder, its two ECO rounds took 47 and 42 minutes, its
+final stage 7 minutes and its sign-off 62 minutes at -j 8
+(runs/wall-times.rst). A full `make signoff` from an empty build folder
 has still not run to its end, and release 1.0 has not been made.
 signoff/pending lists each miss with its figure and cause, and the table
 gives the specification's targets against what has been measured, with
@@ -64,22 +69,22 @@ the run that measured it (runs/runs.rst describes each run).
 | Bench runs against the model | every run passes | lane 11 of 11 items, 16 of 16 gate-level runs; top 13 of 13 items, 18 of 18 gate-level runs | lane-sign-9, top-sign-5 |
 | Mutants caught | 26 of 30, and 14 of 20 in control | top 27 of 30 (3 proved equivalent) and 18 of 20; lane 28 of 30 and 20 of 20; no survivor can change a port of the top (runs/mutants-3.rst) | mutants-3 |
 | Coverage | 90% of lines and branches | top 100% of lines and branches, lane 100% of both | mutants-3 |
-| Lane timing, 0.943 ns | setup and hold slack at least 0 at sign-off, every corner | setup +4.1 ps at SS (TT +80.7 ps, FF +122.0 ps), hold +6.8 ps at FF (SS +29.7 ps, TT +16.9 ps) | lane-sign-9 |
+| Lane timing, 0.943 ns | setup and hold slack at least 0 at sign-off, every corner | setup +4.1 ps at SS (TT +80.7 ps, FF +122.0 ps), hold +6.8 ps at FF (SS +29.7 ps, TT +16.9 ps) | lane-sign-9, lane-sign-10 |
 | Lane clock | port registers near the mean arrival | latency 284 ps at SS, skew 54 ps, port registers within 34.6 ps, clock slew 45.5 ps; sign-off's clocks check passes | lane-sign-9 |
 | Lane slew | at most 320 ps | 0 pins over at every corner, worst 279.5 ps at SS | lane-sign-9 |
-| Top timing, 0.943 ns | setup and hold slack at least 0 at sign-off, every corner | setup -122.8 ps at SS (14 endpoints, scan hops and the far lanes' scan inputs), -6.2 ps at TT (1); hold -12.3 ps at SS (4), -18.4 ps at TT (16), -24.6 ps at FF (118 scan hops between slice columns) (open) | top-sign-5, top-sign-5d |
-| Top slew | at most 320 ps | 61 pins over at SS, 22 at TT, 26 at FF, worst 389 ps (open) | top-sign-5, top-sign-5d |
-| Top clock | port registers within 47 ps (5% of the period) of the mean arrival; clock-pin slew at most 60 ps at TT | 440 of 1,906 port registers over at SS (worst 131 ps), 43 at TT, 6 at FF; 5 clock pins over the slew limit at TT, worst 118.7 ps (open) | top-sign-5d |
-| Routing and GDS | clean | lane 0 detailed-route violations, drc, lvs and routing pass; top-13 routed to 0 violations before its ECO; top-5 0 violations with drc, lvs and routing passing (its drc over all 410 windows) | lane-9, lane-sign-9, top-13, top-5, top-sign-5d |
+| Top timing, 0.943 ns | setup and hold slack at least 0 at sign-off, every corner | setup -6.1 ps at SS (1 endpoint, lane 8's `px_data[2]` into the collect register), +127.3 ps at TT, +176.3 ps at FF; hold +0.3 ps at SS, +10.3 ps at TT, -2.8 ps at FF (6 scan hops in the output FIFO); shift mode the same for hold (open) | top-sign-14 |
+| Top slew | at most 320 ps | 1 pin over at SS (place16248/Y, 321.5 ps), none at TT and FF (open) | top-sign-14 |
+| Top clock | port registers within 47 ps (5% of the period) of the mean arrival; clock-pin slew at most 60 ps at TT | port registers within 46.9 ps (passes); latency 764 ps, skew 271 ps; 19 of 10,057 clock pins over the slew limit at TT, worst 75.5 ps (open) | top-sign-14 |
+| Routing and GDS | clean | lane 0 detailed-route violations, drc, lvs and routing pass; top 0 violations after each ECO round, drc (410 windows), lvs and routing pass | lane-sign-10, top-14, top-sign-14 |
 | Lane cells | 28,918 planned (the first synthesis, doc/plan.rst), 42,000 locked | 28,918 at synthesis; 33,074 placed and routed, of which 3,272 are hold delay cells (instances named hold*, counted on lane-9's final database) | lane-sign-9, lane-9 |
-| Top cells, own | 38,991 planned (the first synthesis, doc/plan.rst), 36,000 locked with the netlist allowed 1.5 times | 38,709 at synthesis; 60,372 at global route, of which 11,813 are hold delay cells and 94 clock balance buffers (top-5: 63,074 with 12,360 hold delay cells; sign-off's size check passed) | top-10, top-5, top-sign-5 |
+| Top cells, own | 38,991 planned (the first synthesis, doc/plan.rst), 36,000 locked with the netlist allowed 1.5 times | 38,693 at synthesis; 61,043 placed and routed, of which 12,042 are hold delay cells (instances named hold*) and 345 clock balance buffers, counted on top-14's final netlist; sign-off's size check passes | top-sign-14, top-14 |
 | Lane utilization | 58% | 57.04% routed | lane-sign-9, lane9-checks |
-| Channels between lanes | at most 12 um | 6.048 um | top5-checks |
-| SLVT share | at most 25% at each level | lane 6.35% routed; top 5.44% routed | lane9-checks, top5-checks |
-| Scan chains | 4 a lane, 16 at the top, all flushed | lane 4 routed (933 to 934 flops each); top 16 on the routed top with the routed lanes | lane9-checks, top5-checks |
-| No unknown control output after reset | none | lane 0 of 3 on the routed netlist; top 0 of 53 (RTL) | lane9-checks, top5-checks |
-| Bit-slice placement | within 2 um of slot after routing | 488 of 488 registers at 0.000 um in every one of the 16 lane instances | top5-checks |
-| Static IR drop | 0.5% lane, 2.5% top | lane 0.34% (2.4 mV); top VDD and VSS within limit | lane-sign-9, top-sign-5 |
+| Channels between lanes | at most 12 um | 6.048 um | top14-checks |
+| SLVT share | at most 25% at each level | lane 6.35% routed; top 6.45% routed | top14-checks |
+| Scan chains | 4 a lane, 16 at the top, all flushed | lane 4 routed (933 to 934 flops each); top 16 on the routed top with the routed lanes (4,808, 4,334 and 4,333 flops) | top14-checks |
+| No unknown control output after reset | none | lane 0 of 3 on the routed netlist; top 0 of 53 (RTL) | top14-checks |
+| Bit-slice placement | within 2 um of slot after routing | 488 of 488 registers at 0.000 um in every one of the 16 lane instances | top14-checks |
+| Static IR drop | 0.5% lane, 2.5% top | lane 0.34% (2.4 mV); top 1.06% (7.45 mV) | lane-sign-10, top-sign-14 |
 | Lane power, full-load window | none | 7.03 mW at TT | lane-sign-9 |
 | Idle power | at most 15% of full load | 10.00% (14.30 of 143.03 mW; lanes 7.54% of 114.81 mW, top 20.01% of 28.22 mW) on the final netlists with the flow's SPEF, every pin annotated | idle-5 |
 | Flat timing across both levels | met | func SS setup -197.8 ps (TNS -1,672 ps; scan_in[15] into lane 15), lane to top -49.4 ps; hold -12.3 ps at SS and -24.6 ps at FF (the top's scan hops); every boundary meets hold (top to lane +14.0 ps, lane to top +23.4 ps, lane to lane +31.7 ps at FF) (open) | flat-5 |
