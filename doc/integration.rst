@@ -245,10 +245,10 @@ figure that the chip balances the clocks of the neighbours to.
      - not measured
      - top-sign-5d
    * - Port registers more than 47 ps (5% of the period) from the mean
-     - 440 of 1,906, worst 131 ps (``u_setup_ingress.in_ready`` at 744 ps)
-     - 43
-     - 6
-     - top-sign-5d
+     - none, the widest 46.9 ps over the modes and corners
+     -
+     -
+     - top-sign-14
    * - Spread of register arrivals in the top
      - 280 ps
      - not measured
@@ -266,9 +266,9 @@ figure that the chip balances the clocks of the neighbours to.
      - top-sign-5d
    * - Clock pins over the 60 ps slew limit, which applies at TT
      - not checked
-     - 5 of 10,062, worst 118.7 ps (``u_collect.beat_valid/CLK``)
+     - 19 of 10,057, worst 75.5 ps (``u_region_table.next_ready/CLK``)
      - not checked
-     - top-sign-5d
+     - top-sign-14
    * - Inside a lane, from its clock pin
      - latency 278 ps, skew 64 ps, port registers within 19.9 ps of the
        mean (corner not recorded)
@@ -640,10 +640,10 @@ of the top in any case.
 Open items
 ----------
 
-The block is not signed off. Sign-off of the lane passes all checks but
-slew. Sign-off of the top passes 24 checks, among them drc over all 410
-windows, lvs, the static drop, equiv, the bench (13 of 13) and the
-gate-level runs (18 of 18). These items remain open.
+The block is not signed off. The lane passes every check of sign-off. The
+top passes 24 checks, among them drc over 410 windows, lvs, routing, the
+static drop (1.06%), the bench (13 of 13) and the gate-level runs (18 of
+18). These items remain open.
 
 .. list-table::
    :header-rows: 1
@@ -653,57 +653,39 @@ gate-level runs (18 of 18). These items remain open.
      - Figure and cause
      - Run
    * - Top setup
-     - Setup of -122.8 ps at SS on 14 of 28,449 endpoints (549 ps in all),
-       and -6.2 ps at TT on one. Most are scan inputs that the functional
-       mode still times. The worst is the hop from the output FIFO into
-       export skid register 424, a tail flop that clocks late behind the
-       clock gate of the export path. Then come the scan inputs of lanes 15
-       and 7 (-91.7 and -49.1 ps), whose budget counts from the mean
-       arrival while the clock pins of the lanes are about 280 ps earlier.
-       One functional path misses, from lane 8 into
-       ``u_collect.collected[259]`` (-53.1 ps).
-     - top-sign-5d
+     - -6.1 ps at SS on one endpoint, lane 8's ``px_data[2]`` into
+       ``u_collect.collected[258]``. The ECO's swaps ended too close to the
+       limit before the top was routed again.
+     - top-sign-14
    * - Top hold
-     - Hold of -12.3 ps at SS (4 endpoints), -18.4 ps at TT (16) and
-       -24.6 ps at FF (118), the same in shift, on scan hops between slice
-       columns whose gated clocks lie up to 110 ps apart at FF.
-     - top-sign-5d
-   * - Top clock
-     - The port register spread and the clock pin slew given under Clocks.
-     - top-sign-5d
+     - -2.8 ps at FF on six scan hops in the output FIFO, in both modes.
+     - top-sign-14
    * - Top slew
-     - 61 pins at SS, 22 at TT and 26 at FF over the 320 ps limit, worst
-       389 ps.
-     - top-sign-5d
-   * - RTL comparison
-     - 133 RTL and 25 netlist registers without a partner, because
-       synthesis renamed, recoded and merged registers. The RTL has been
-       changed so that each register pairs, and the check passes on its
-       synthesis, but the top has not been laid out or signed off from it.
-     - top-sign-5d, rtl-synth-3
-   * - Lane slew
-     - 52 pins at SS, 55 at TT and 84 at FF over the 320 ps limit, worst
-       352 ps, on two operation decode nets. Splitting them needs the lane
-       routed again.
-     - lane-sign-5
+     - One pin 1.5 ps over the 320 ps limit at SS, a buffer into lane 6's
+       ``op_data[37]``.
+     - top-sign-14
+   * - Top clock
+     - 19 clock pins over 60 ps at TT, worst 75.5 ps, on leaf nets that span
+       slice columns.
+     - top-sign-14
+   * - RTL comparison and equivalence
+     - The lanes' ``scan_in[0]`` pins were wired by the layout to a head
+       flop that the RTL did not have. The RTL now has the head register
+       (section Scan), and the top must be built again from synthesis.
+     - top-sign-14
    * - Flat timing
-     - Functional setup at SS of -197.8 ps (TNS -1,672 ps) from
-       ``scan_in[15]`` into lane 15, 106 ps worse than sign-off reads at
-       the lane pin (not traced), and -49.4 ps from lane 8 into the top.
-       All boundaries between the levels meet hold.
-     - flat-5
-   * - Timing ECO
-     - The stage on the routed database of each level aims at the slew and
-       hold misses, and has not run to its end at either level.
-     - top-eco-trial, lane-eco-trial
+     - Functional setup at SS of -7.5 ps from a slice column's
+       ``lane_rst_n`` into a clock gate inside lane 15, and hold at FF of
+       -18.7 ps from ``ex_data`` into the export ingress registers. Sign-off
+       of each level alone meets both.
+     - flat-14
    * - Figures not measured
-     - The static drop value of the top, the mean clock arrival at TT and
-       FF, the figures of the ``hclk`` tree and the share of the top in
-       each scan chain. The hand-off views have not been written.
+     - The mean clock arrival at TT and FF, the figures of the ``hclk``
+       tree and the length of a load at the shift clock. The hand-off
+       views of this top have not been written.
      -
 
 The mutants check of sign-off also has an open fault of the installed
-tools, which does not concern the design. The next top is to be built from
-the changed RTL with its timing ECO, and its tree needs the gated branches
-balanced to the ungated one (Top rebuild, section What to do next). Its
-figures and views will replace those of top-5.
+tools, which does not concern the design. The flow's ECO margins and the
+clock-pin buffering have been changed after top-sign-14 for each of the
+first four items.
