@@ -87,7 +87,7 @@ the run that measured it (runs/runs.rst describes each run).
 | Static IR drop | 0.5% lane, 2.5% top | lane 0.34% (2.4 mV); top 1.06% (7.45 mV) | lane-sign-10, top-sign-14 |
 | Lane power, full-load window | none | 7.03 mW at TT | lane-sign-9 |
 | Idle power | at most 15% of full load | 10.00% (14.30 of 143.03 mW; lanes 7.54% of 114.81 mW, top 20.01% of 28.22 mW) on the final netlists with the flow's SPEF, every pin annotated | idle-5 |
-| Flat timing across both levels | met | func SS setup -197.8 ps (TNS -1,672 ps; scan_in[15] into lane 15), lane to top -49.4 ps; hold -12.3 ps at SS and -24.6 ps at FF (the top's scan hops); every boundary meets hold (top to lane +14.0 ps, lane to top +23.4 ps, lane to lane +31.7 ps at FF) (open) | flat-5 |
+| Flat timing across both levels | met | func SS setup -7.5 ps (TNS -19.1 ps; a slice column's `lane_rst_n` into a clock gate inside lane 15); hold -18.7 ps at FF in both modes (`ex_data` into the export ingress registers); shift setup +716.7 ps; lane to top hold +2.1 ps at FF (open) | flat-14 |
 
 What is open: the top. As sign-off last measured it on top-5, the top
 missed setup on scan inputs and one lane output into the collect register,
