@@ -89,24 +89,24 @@ the run that measured it (runs/runs.rst describes each run).
 | Idle power | at most 15% of full load | 10.00% (14.30 of 143.03 mW; lanes 7.54% of 114.81 mW, top 20.01% of 28.22 mW) on the final netlists with the flow's SPEF, every pin annotated | idle-5 |
 | Flat timing across both levels | met | func SS setup -7.5 ps (TNS -19.1 ps; a slice column's `lane_rst_n` into a clock gate inside lane 15); hold -18.7 ps at FF in both modes (`ex_data` into the export ingress registers); shift setup +716.7 ps; lane to top hold +2.1 ps at FF (open) | flat-14 |
 
-What is open: the top. As sign-off last measured it on top-5, the top
-missed setup on scan inputs and one lane output into the collect register,
-hold on scan hops between slice columns, the port registers' spread about
-the mean arrival and 5 slow clock pins, slew, and the RTL comparison. Each
-has a cause in a run record and a change in the flow or the RTL since (the
-clock balance, the scan heads, the RTL's packed arrays), which only a
-sign-off run on a top of the new build can close. Top-13's routed database
-adds the west lanes' pixel paths into the collect registers (-112.3 ps at
-SS before the ECO, runs/lane-to-top.rst) and hold at the lanes' operation
-inputs (-37.3 ps at FF), for the ECO's repair round and the repeater sizing
-still to be done, and the access-point stop (DRT-1231) that keeps the
-top's ECO rounds from their end. The top is built on the lane's clock-tree views and
-signed off with the routed lane's (runs/top-rebuild.rst). The ECO stage has
-run to its end from `make` at the lane only. flow/common/vt_swap.tcl repeats the
-swap procedures of the lane's threshold-voltage ECO script, which is to
-source it once the lane is built again. The top's hand-off views have
-been written only as a trial on copies of top-5's final database and
-lane-5's views (views-top5), not from `make views`.
+What is open: the top. top-sign-14 misses setup by 6.1 ps, hold by 2.8 ps
+and slew by 1.5 ps, each on one path or a few, and 19 clock pins exceed the
+clock slew limit at TT. The flow's ECO margins and clock-pin buffering were
+changed for each (runs/timing-eco.rst), and top-15 runs the new repair
+round, but no sign-off of a top built with all of them has run. The RTL
+comparison and equivalence fail on the lanes' scan inputs, which the
+RTL's new head register fixes only in a top built again from synthesis.
+Flat timing misses by 7.5 ps in setup and 18.7 ps in hold where each
+level's sign-off meets (flat-14). The top is built on the lane's clock-tree
+views and signed off with the routed lane's (runs/top-rebuild.rst).
+flow/common/vt_swap.tcl repeats the swap procedures of the lane's
+threshold-voltage ECO script, which is to source it once the lane is built
+again. The lane's ECO ran the script of 27b6fa4 (lane-10). The later edits
+change only the top's path and the lookup of cells to pad, which found the
+same cells at the lane (its round logged no lookup warning), but the lane
+has not run them. The top's hand-off views have been written only as a
+trial on copies of top-5's final database and lane-5's views (views-top5),
+not from `make views`.
 
 ## Tools
 
