@@ -208,6 +208,10 @@ flat-14       make check-flat-timing on top-sign-14's and             FAIL: func
                                                                        setup +716.7 ps; boundaries: lane to top
                                                                        hold +2.1 ps, top to lane setup -7.5 ps;
                                                                        about 5 min a session
+idle-14       make check-idle-power on top-14's and lane-10's final    PASS: idle 11.01% of full load (16.04 of
+              netlists with the flow's SPEF, 2 threads                 145.73 mW); lanes 8.19% of 116.00 mW,
+                                                                       top 21.99% of 29.73 mW; every one of
+                                                                       2,003,213 pins annotated
 lane-sign-10  make signoff-lane at -j 5 on lane-10 (commit 27b6fa4)    SIGNOFF PASS, 28 checks in 705 s, every
                                                                        figure as lane-sign-9; mutants/boxes.v
                                                                        is still an empty file, so the lane's

@@ -86,7 +86,7 @@ the run that measured it (runs/runs.rst describes each run).
 | Bit-slice placement | within 2 um of slot after routing | 488 of 488 registers at 0.000 um in every one of the 16 lane instances | top14-checks |
 | Static IR drop | 0.5% lane, 2.5% top | lane 0.34% (2.4 mV); top 1.06% (7.45 mV) | lane-sign-10, top-sign-14 |
 | Lane power, full-load window | none | 7.03 mW at TT | lane-sign-9 |
-| Idle power | at most 15% of full load | 10.00% (14.30 of 143.03 mW; lanes 7.54% of 114.81 mW, top 20.01% of 28.22 mW) on the final netlists with the flow's SPEF, every pin annotated | idle-5 |
+| Idle power | at most 15% of full load | 11.01% (16.04 of 145.73 mW; lanes 8.19% of 116.00 mW, top 21.99% of 29.73 mW) on top-14's and lane-10's final netlists with the flow's SPEF, every pin annotated | idle-14 |
 | Flat timing across both levels | met | func SS setup -7.5 ps (TNS -19.1 ps; a slice column's `lane_rst_n` into a clock gate inside lane 15); hold -18.7 ps at FF in both modes (`ex_data` into the export ingress registers); shift setup +716.7 ps; lane to top hold +2.1 ps at FF (open) | flat-14 |
 
 What is open: the top. top-sign-14 misses setup by 6.1 ps, hold by 2.8 ps
