@@ -200,7 +200,7 @@ top14-checks  make checks on top-14's and lane-10's final databases;   reset: to
                                                                        SLVT 6.35% lane, 6.45% top; 57.04%;
                                                                        channels 6.048 um; 488 slice registers
                                                                        at 0.000 um in each of 16 lanes
-flat-14       make check-flat-timing on top-sign-14's and             FAIL: func SS setup -7.5 ps (TNS -19.1
+flat-14       make check-flat-timing on top-sign-14's and              FAIL: func SS setup -7.5 ps (TNS -19.1
               lane-sign-10's final netlists and SS, TT and FF SPEF,    ps; a slice column's lane_rst_n into a
               every lane instance, 2 sessions of 2 threads             clock gate inside lane 15); hold at FF
                                                                        -18.7 ps in both modes (ex_data into
