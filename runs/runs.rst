@@ -102,6 +102,22 @@ top-13      top-12's flow from an empty   detailed route   -30.2     -8,731 (459
                                           violations;
                                           repair round
                                           stopped
+lane-10     lane-9's database through     routed, GDS,     +4.1      0 (sign-     +6.8 at   0         0 after 4     33,074
+            the ECO, final and views      views            (sign-    off, SS)     FF                  passes (as    cells
+            again on the script of                         off, SS)                                   lane-9)
+            27b6fa4, 7 threads: libs,
+            LEF and netlist equal
+            lane-9's byte for byte
+top-14      top-13's routed database      routed, GDS      -6.1      -6.1 (1      -2.8 at   0         0 after 7     -
+            through both ECO rounds,                       (sign-    endpoint,    FF (6               passes in
+            every net routed from                          off, SS)  sign-off)    end-                each round
+            scratch (commits 17be7e8                                              points)
+            and earlier), balance at
+            12 threads, repair at 14
+top-15      top-14's balanced database    repair round     -         -            -         -         -             -
+            through the repair round      running at
+            again with the margins of     this record
+            bca72d4, 8 threads
 eco-route-  commit 3b6882b's ECO route    100 buffers      -         -            -         -         0 after 4     6,447
 tile        on a trial block of 16        routed in 330 s                                             passes (78,   cells
             chained gcd copies, 3         (fresh route                                                21, 15, 0)
@@ -167,6 +183,35 @@ top14-rtl-2   the same with ``g_lane*/scan_in*`` added to the copy's   the check
 top14-rtl-3   the same on a copy of that database whose 16 lane        PASS, 6 of 6 items in 71 s
               ``scan_in[0]`` pins are wired back to the ``scan_in``
               ports, as the RTL has them
+top-sign-14   signoff run on top-14 at -j 8 (commit 17be7e8), with     SIGNOFF FAIL: 24 pass; failed equiv,
+              lane-10's views                                          slack, clocks, record; open rtl,
+                                                                       electrical. Setup -6.1 ps at SS (1
+                                                                       endpoint), +127.3 ps at TT; hold -2.8
+                                                                       ps at FF (6), +0.3 ps at SS; 1 pin over
+                                                                       the slew limit (321.5 ps); port
+                                                                       registers within 46.9 ps; 19 clock pins
+                                                                       over 60 ps at TT (worst 75.5 ps); drc
+                                                                       (410 windows), lvs, routing, ir (1.06%),
+                                                                       gatesim 18 of 18, mutants pass; 62 min
+top14-checks  make checks on top-14's and lane-10's final databases;   reset: top 0 of 53 (RTL, after the
+              make check-slices-instances on top-14                    check's fix in ec89fa4), lane 0 of 3;
+                                                                       4 lane chains and 16 top chains
+                                                                       flushed (4,808, 4,334 and 4,333 flops);
+                                                                       SLVT 6.35% lane, 6.45% top; 57.04%;
+                                                                       channels 6.048 um; 488 slice registers
+                                                                       at 0.000 um in each of 16 lanes
+flat-14       make check-flat-timing on top-sign-14's and              FAIL: func SS setup -7.5 ps (TNS -19.1
+              lane-sign-10's final netlists and SS, TT and FF SPEF,    ps; a slice column's lane_rst_n into a
+              every lane instance, 2 sessions of 2 threads             clock gate inside lane 15); hold at FF
+                                                                       -18.7 ps in both modes (ex_data into
+                                                                       the export ingress registers); shift SS
+                                                                       setup +716.7 ps; boundaries: lane to top
+                                                                       hold +2.1 ps, top to lane setup -7.5 ps;
+                                                                       about 5 min a session
+idle-14       make check-idle-power on top-14's and lane-10's final    PASS: idle 11.01% of full load (16.04 of
+              netlists with the flow's SPEF, 2 threads                 145.73 mW); lanes 8.19% of 116.00 mW,
+                                                                       top 21.99% of 29.73 mW; every one of
+                                                                       2,003,213 pins annotated
 lane-sign-10  make signoff-lane at -j 5 on lane-10 (commit 27b6fa4)    SIGNOFF PASS, 28 checks in 705 s, every
                                                                        figure as lane-sign-9; mutants/boxes.v
                                                                        is still an empty file, so the lane's
