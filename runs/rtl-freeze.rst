@@ -101,6 +101,19 @@ the run stopped at the assertion::
 
     [581000] %Error: rop_tile_control.sv:144: Assertion failed in rop_tb.dut.u_tile_control: 'assert' failed.
 
+A fourth change answers the rtl and equiv checks of top-sign-14. The
+layout had wired each lane's ``scan_in[0]`` to a head flop of the top
+while the RTL drove it from the ``scan_in`` port, so both checks found the
+16 pins different in functional mode. rop_top now registers each
+``scan_in[i]`` in ``scan_head`` on ``clk`` and drives the lane's first
+scan input from it (Top scan structure, section Head register in the
+RTL). Nothing changes at the ports or in functional behaviour. On the
+changed RTL the bench passed 13 of 13 runs, coverage stayed at 100% of
+lines and branches, and mutants caught 27 of 30 and 19 of 20 (scanhead-test
+in runs.rst). A copy of top-14's routed database with those pins wired as
+the RTL has them passed the rtl check (top14-rtl-3), but no top has been
+built from the changed RTL yet.
+
 Outlines
 --------
 

@@ -212,6 +212,14 @@ idle-14       make check-idle-power on top-14's and lane-10's final    PASS: idl
               netlists with the flow's SPEF, 2 threads                 145.73 mW); lanes 8.19% of 116.00 mW,
                                                                        top 21.99% of 29.73 mW; every one of
                                                                        2,003,213 pins annotated
+scanhead-     make test (lock, design, bench, coverage, mutants) at    all pass: bench 13 of 13, 100% of lines
+test          -j 2 on the RTL with the scan head register (commit      and branches, mutants 27 of 30 and 19
+              7050d7d)                                                 of 20 in 1,220 s; mutants/boxes.v is
+                                                                       still an empty file
+scanhead-     make top-place with TOP_LANE_VIEWS=placeholder on the    every chain starts on its head register,
+place         same commit, 3 threads, and the scan flush on that       D and SI on one net, lane pins as
+              placement with the routed lane's chains                  synthesis wired them; 16 chains flushed
+                                                                       in 4,835 shift cycles
 lane-sign-10  make signoff-lane at -j 5 on lane-10 (commit 27b6fa4)    SIGNOFF PASS, 28 checks in 705 s, every
                                                                        figure as lane-sign-9; mutants/boxes.v
                                                                        is still an empty file, so the lane's
