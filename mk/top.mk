@@ -138,7 +138,7 @@ top_eco_rounds = set -o pipefail; cd $(FLOW_HOME) && for round in $(1); do \
 	    ECO_OUTPUT=$$output.odb ECO_SDC=$(TOP_SDC) ECO_EARLY_VIEWS=$(TOP_LANE_DIR) \
 	    ECO_LANE_VIEWS=$(TOP_LANE_ROUTED) \
 	    ECO_CLOCK_SCRIPTS='$(TOP_WORK)/scripts/clock_balance.tcl $(TOP_WORK)/scripts/eco_clock.tcl' \
-	    ECO_SETUP_SCRIPT=$(TOP_WORK)/scripts/vt_swap.tcl ECO_FULL_ROUTE=1 ECO_HOLD_MARGIN=10 \
+	    ECO_SETUP_SCRIPT=$(TOP_WORK)/scripts/vt_swap.tcl ECO_FULL_ROUTE=1 ECO_HOLD_MARGIN=10 ECO_UPSIZE_MARGIN=12 \
 	    openroad -no_splash -exit -threads $(TOP_CORES) $(TOP_WORK)/scripts/timing_eco.tcl" 2>&1 \
 	    | tee $(TOP_LOGS)/5_4_eco_$${step}_$$output.log || exit 1; \
 	done

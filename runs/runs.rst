@@ -114,10 +114,10 @@ top-14      top-13's routed database      routed, GDS      -6.1      -6.1 (1    
             scratch (commits 17be7e8                                              points)
             and earlier), balance at
             12 threads, repair at 14
-top-15      top-14's balanced database    repair round     -         -            -         -         -             -
-            through the repair round      running at
-            again with the margins of     this record
-            bca72d4, 8 threads
+top-15      top-14's balanced database    routed, GDS      -20.7     -24.6 (2     -2.1 at   0         0 after 8     -
+            through the repair round      (1 h 7 min       (sign-    endpoints,   FF (3               passes
+            again with the margins of     route)           off, SS)  sign-off)    end-
+            bca72d4, 8 threads                                                    points)
 eco-route-  commit 3b6882b's ECO route    100 buffers      -         -            -         -         0 after 4     6,447
 tile        on a trial block of 16        routed in 330 s                                             passes (78,   cells
             chained gcd copies, 3         (fresh route                                                21, 15, 0)
@@ -220,6 +220,10 @@ scanhead-     make top-place with TOP_LANE_VIEWS=placeholder on the    every cha
 place         same commit, 3 threads, and the scan flush on that       D and SI on one net, lane pins as
               placement with the routed lane's chains                  synthesis wired them; 16 chains flushed
                                                                        in 4,835 shift cycles
+top15-timing  signoff run --only parasitics,slack,electrical,corners   OPEN: setup -20.7 ps at SS (2 endpoints,
+              -j 10 on top-15, from a checkout of commit 2ccbb36       lane 8's px path), hold -2.1 ps at FF (3
+              (the RTL before the head register)                       endpoints); no pin over the slew limit;
+                                                                       TT setup +127.5 ps, SS hold +5.3 ps
 lane-sign-10  make signoff-lane at -j 5 on lane-10 (commit 27b6fa4)    SIGNOFF PASS, 28 checks in 705 s, every
                                                                        figure as lane-sign-9; mutants/boxes.v
                                                                        is still an empty file, so the lane's

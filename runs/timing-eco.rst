@@ -422,3 +422,40 @@ worked to 5 ps, and repair_design left one BUFx2 that drives a lane input
 and gives any driver still over the slew limit the next stronger buffer
 (commit bca72d4). That last step, tried on top-14's final database with
 sign-off's SS parasitics, took place16248 to BUFx4f and left no pin over.
+
+Repair round with the new margins (top-15)
+------------------------------------------
+
+top-15 ran the repair round of commit bca72d4 again on top-14's balanced
+database (8 threads). On the same extraction as top-14's round, 32 cells
+to SLVT took setup to +12.0 ps, the new step took place16248 to BUFx4f,
+and hold repair to 10 ps found 666 endpoints and inserted 264 buffers. The
+route went 19,484, 2,975, 2,077, 58, 6, 5, 5 and 0 violations in 1 h 7 min,
+beside other runs. Sign-off's timing checks alone (top15-timing):
+
+==================  ===================  ===================
+Figure              top-sign-14          top15-timing
+==================  ===================  ===================
+Setup at SS         -6.1 ps, 1 endpoint  -20.7 ps, 2
+                                         endpoints, the
+                                         same px path
+Hold at FF          -2.8 ps, 6           -2.1 ps, 3
+                    endpoints            endpoints (export
+                                         ingress into the
+                                         beat decoder)
+Hold at SS, TT      +0.3, +10.3 ps       +5.3, +13.4 ps
+Slew over 320 ps    1 pin                none
+==================  ===================  ===================
+
+So the slew step works, the hold margin helps, and the swap margin does
+not. The px path is lane 8's ``px_data[2]`` through four BUFx3 repeaters
+of the placement repair into the collect register, about 480 ps of wire
+and repeaters at SS, and its delay moves by some 30 ps from one route to
+the next. Swaps keep those repeaters weak. On top-15's final database
+with sign-off's SS parasitics, BUFx12f in place of the 16 buffers on the
+paths within 12 ps took setup to +19.5 ps and that path to +81.6 ps. The
+repair round now does that after repair_design at the top
+(ECO_UPSIZE_MARGIN, commit after 385418e). No round has run it yet, and
+hold remains 2.1 ps short after a 10 ps margin, so the margin between the
+round's estimate and sign-off's reading after a route is larger than the
+round allows for.

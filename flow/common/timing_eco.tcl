@@ -126,6 +126,29 @@ proc eco_upsize_slew_drivers {} {
   }
 }
 
+# Buffers on setup paths within the margin get BUFx12f. At the top, the
+# placer's BUFx3 repeaters on the lanes' pixel outputs left the collect
+# registers 6 to 21 ps short after the in-place swaps and a new route, and
+# BUFx12f took that path to +81.6 ps on top-15's final database.
+proc eco_upsize_setup_buffers {margin} {
+  sta::redirect_string_begin
+  report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+    -slack_max $margin -format full -fields {}
+  set report [sta::redirect_string_end]
+  set cells [dict create]
+  foreach line [split $report "\n"] {
+    if {[regexp {^\s*[-0-9.]+\s+[-0-9.]+\s+[v^]\s+(\S+)/\S+\s+\(BUFx(\d+)[a-z]*_ASAP7_75t_(\S+)\)} $line -> cell size vt]
+        && $size < 12} {
+      dict set cells $cell BUFx12f_ASAP7_75t_$vt
+    }
+  }
+  dict for {cell twin} $cells {
+    replace_cell $cell $twin
+  }
+  utl::info FLW 190 "ECO: [dict size $cells] buffers on setup paths to BUFx12f, worst setup\
+    [sta::format_time [sta::worst_slack_cmd max] 1] ps"
+}
+
 if {$::env(ECO_STEP) eq "balance"} {
   # At the top, a round of its own balances the clock tree on the extracted
   # wires, its gated branches against each other and the lanes against the
@@ -145,6 +168,9 @@ if {$::env(ECO_STEP) eq "balance"} {
   # made the extracted setup slack of the rerouted block 2 to 3 ps worse.
   repair_design -slew_margin 10 -verbose
   eco_upsize_slew_drivers
+  if {[info exists ::env(ECO_UPSIZE_MARGIN)]} {
+    eco_upsize_setup_buffers $::env(ECO_UPSIZE_MARGIN)
+  }
   set hold_margin 5
   if {[info exists ::env(ECO_HOLD_MARGIN)]} {
     set hold_margin $::env(ECO_HOLD_MARGIN)
