@@ -455,7 +455,7 @@ the next. Swaps keep those repeaters weak. On top-15's final database
 with sign-off's SS parasitics, BUFx12f in place of the 16 buffers on the
 paths within 12 ps took setup to +19.5 ps and that path to +81.6 ps. The
 repair round now does that after repair_design at the top
-(ECO_UPSIZE_MARGIN, commit after 385418e). No round has run it yet, and
+(ECO_UPSIZE_MARGIN, commit 1857678). No round has run it yet, and
 hold remains 2.1 ps short after a 10 ps margin, so the margin between the
 round's estimate and sign-off's reading after a route is larger than the
 round allows for.
