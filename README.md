@@ -13,7 +13,12 @@ The routed top (run top-5), drawn from its GDS with the sixteen lanes
 merged in: two rows of eight lanes, the control stripe between them, and
 the top's own north-south wiring on M7. doc/images/lane9_routed.png shows
 one routed lane (lane-9, M2 to M6), and doc/images/lane9_cells.png its cells,
-with the resolve slice registers in red.
+with the resolve slice registers in red. doc/images/top15_cells.png shows
+the cells of top-15's final database (make top-pictures), and
+doc/images/top13_congestion_grt.png the global-route congestion of the
+route step that top-14 and top-15 started from. Its worst grid cell reads
+187%, in the channel between the two west lanes of the south row, and the
+east ends of the two rows come next.
 
 ## Targets and results
 
