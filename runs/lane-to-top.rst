@@ -123,10 +123,23 @@ So the swaps recover 74 ps of the 112 ps, and 38.5 ps stay once every
 swappable cell of the failing paths is SLVT. The rest needs stronger
 repeaters.
 
-Not yet done
-------------
+After the ECO rounds
+--------------------
 
-The ECO's repair round swaps the repeaters of these paths to SLVT in
-place, but sizing them up (or placing ``BUFx12f`` repeaters, as the budget
-assumes) is not yet done, and no routed top of this flow has been signed
-off. Sign-off's and flat timing's figures are still to come.
+On top-14, balanced and swapped, sign-off read -6.1 ps at SS on lane 8's
+``px_data[2]`` into ``u_collect.collected[258]`` and nothing else on these
+paths (top-sign-14). top-15's repair round swapped to a wider margin and
+the same path read -20.7 ps (top15-timing): the lane's output drives
+26.6 fF at 178 ps of slew into four ``BUFx3`` repeaters, about 480 ps to
+the register, and a new route moves that by some 30 ps. On top-15's final
+database with sign-off's SS parasitics, ``BUFx12f`` in place of the
+repeaters of the paths within 12 ps took the path to +81.6 ps and the
+worst setup of the top to +19.5 ps. The repair round now makes that change
+at the top (runs/timing-eco.rst), which is sizing at the ECO, not at the
+cause. The placement repair that chose ``BUFx3`` for these wires, against
+the ``BUFx12f`` that the budget assumes, is unchanged.
+
+Flat timing of top-14 with lane-10 (flat-14) reads the boundary from lane
+to top at +15.2 ps setup at SS and +2.1 ps hold at FF, and from top to
+lane at -7.5 ps setup, a slice column's ``lane_rst_n`` into a clock gate
+inside lane 15, which the top's sign-off meets through the lane's view.

@@ -215,3 +215,20 @@ delay cells left at sign-off and sign-off's own clock check are still to
 come. The flow still repairs hold into the lanes against 80 ps of hold
 uncertainty at their clock pins, which top-4's extraction called for; with
 the routed balance it may be more than the corners need.
+
+Sign-off of the routed balance
+------------------------------
+
+top-sign-14 is the first sign-off of a top with the routed balance. Every
+port register lies within 47 ps of the mean arrival (the widest 46.9 ps),
+where top-sign-5d had 440 of 1,906 outside, so that row left the pending
+list. The latency is 764 ps and the skew 271 ps. 19 of 10,057 clock pins
+exceed the 60 ps slew limit at TT, worst 75.5 ps at
+``u_region_table.next_ready``, on leaf nets that span slice columns and
+on nets behind repair buffers. On top-14's final database with sign-off's
+parasitics those pins read 60 to 80 ps at SS, only about 5% above TT, so
+the balance round's rule of 80 ps at SS let every one through. The round
+now buffers clock pins over 55 ps at SS (24 pins on top-14). No round has
+run that rule yet, and the leaf clustering that strings a leaf across
+columns is unchanged.
+
