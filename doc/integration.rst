@@ -639,18 +639,17 @@ that is the whole flow of both levels, whose detailed routes alone took
 would use it: each level's LEF and each corner's Liberty in OpenROAD, with
 a wrapper around the block and the functional SDC, the final netlist
 linked with its SPEF and the shift SDC, and the GDS in KLayout. It never
-starts a build. On a copy of lane-5's views every corner loaded and timed
-(views-lane5). The top's abstract was written once, as a trial, from
-copies of top-5's final database and lane-5's routed views, and read back
-at each corner (views-top5).
+starts a build.
 
-No run in the runs table has written the views yet, and the abstract of the
-top (its LEF and Liberty views) has never been written. The databases that
-sign-off last read are top-5 and lane-5. The timing ECO stage of the lane
-was started from make after top-sign-5d and its result is not recorded
-(Timing ECO, section Lane trial), and views written now would not
-necessarily be those of lane-5. The next top build will replace the views
-of the top in any case.
+``make views`` ran once, on top-15's final database and lane-10's, and
+every view read back (views-15). The top's LEF is 639.576 by 319.788 um
+with 5,892 pins and 13 obstructions, each corner's Liberty holds 8,712
+arc sets, and the netlist links 61,477 instances. Read back against the
+functional SDC at the block's ports, the worst slack is +43.7 ps setup and
++73.0 ps hold at SS, and +224.5 ps setup and +38.3 ps hold at FF. These
+views are of a top whose RTL predates the scan head register and whose
+timing misses inside (Open items), so the next top build will replace
+them.
 
 Open items
 ----------
@@ -696,8 +695,7 @@ static drop (1.06%), the bench (13 of 13) and the gate-level runs (18 of
      - flat-14
    * - Figures not measured
      - The mean clock arrival at TT and FF, the figures of the ``hclk``
-       tree and the length of a load at the shift clock. The hand-off
-       views of this top have not been written.
+       tree and the length of a load at the shift clock.
      -
 
 The mutants check of sign-off also has an open fault of the installed

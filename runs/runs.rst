@@ -224,6 +224,13 @@ top15-timing  signoff run --only parasitics,slack,electrical,corners   OPEN: set
               -j 10 on top-15, from a checkout of commit 2ccbb36       lane 8's px path), hold -2.1 ps at FF (3
               (the RTL before the head register)                       endpoints); no pin over the slew limit;
                                                                        TT setup +127.5 ps, SS hold +5.3 ps
+views-15      make views at 6 threads on top-15's and lane-10's final  every view read back: top LEF 639.576 by
+              databases (the flow's stages held as built), then make   319.788 um, 5,892 pins, 13 obstructions;
+              views-check                                              8,712 arc sets a corner; 61,477
+                                                                       instances; setup +43.7 ps and hold
+                                                                       +73.0 ps at SS, +224.5 ps and +38.3 ps
+                                                                       at FF at the ports; the lane's views
+                                                                       and both GDS read back too
 lane-sign-10  make signoff-lane at -j 5 on lane-10 (commit 27b6fa4)    SIGNOFF PASS, 28 checks in 705 s, every
                                                                        figure as lane-sign-9; mutants/boxes.v
                                                                        is still an empty file, so the lane's

@@ -51,11 +51,15 @@ again from its guides, because kept wires stopped the router on pins
 without an access point (DRT-1231). Both of top-14's rounds ran from
 `make` and routed to 0 violations, in 43 and 37 minutes. The repair round
 swaps setup paths to SLVT in place and repairs slew and hold. After
-top-sign-14 it swaps to a 12 ps margin, repairs the top's hold to 10 ps,
-upsizes any driver still over the slew limit, and the balance round
-buffers clock pins over 55 ps at SS. top-15 runs the new repair round on
-top-14's balanced database. Its figures are in runs/runs.rst where it
-finished.
+top-sign-14 it swaps to a 12 ps margin, repairs the top's hold to 10 ps
+and upsizes any driver still over the slew limit. top-15 ran that repair
+round on top-14's balanced database. Sign-off's timing checks alone then
+found no pin over the slew limit and hold 2.1 ps short on three endpoints,
+but setup 20.7 ps short on the same lane output, whose four BUFx3
+repeaters the swaps keep weak (top15-timing). The round now also takes
+buffers on setup paths within 12 ps to BUFx12f, which gave +19.5 ps on
+top-15's final database, and the balance round buffers clock pins over
+55 ps at SS. Neither has run in a round yet.
 
 On this machine the top's detailed route ended 2 h after the first step
 from an empty build folder, its two ECO rounds took 47 and 42 minutes, its
@@ -96,22 +100,24 @@ the run that measured it (runs/runs.rst describes each run).
 
 What is open: the top. top-sign-14 misses setup by 6.1 ps, hold by 2.8 ps
 and slew by 1.5 ps, each on one path or a few, and 19 clock pins exceed the
-clock slew limit at TT. The flow's ECO margins and clock-pin buffering were
-changed for each (runs/timing-eco.rst), and top-15 runs the new repair
-round, but no sign-off of a top built with all of them has run. The RTL
-comparison and equivalence fail on the lanes' scan inputs, which the
-RTL's new head register fixes only in a top built again from synthesis.
-Flat timing misses by 7.5 ps in setup and 18.7 ps in hold where each
-level's sign-off meets (flat-14). The top is built on the lane's clock-tree
+clock slew limit at TT. top15-timing closed the slew and left setup
+-20.7 ps and hold -2.1 ps. The flow's ECO was changed for each of these
+(runs/timing-eco.rst), but no top has been routed with all the changes.
+The RTL comparison and equivalence fail on the lanes' scan inputs, which
+the RTL's new head register fixes only in a top built again from
+synthesis, and the top's next build is that one. Flat timing misses by
+7.5 ps in setup and 18.7 ps in hold where each level's sign-off meets
+(flat-14). The top is built on the lane's clock-tree
 views and signed off with the routed lane's (runs/top-rebuild.rst).
 flow/common/vt_swap.tcl repeats the swap procedures of the lane's
 threshold-voltage ECO script, which is to source it once the lane is built
 again. The lane's ECO ran the script of 27b6fa4 (lane-10). The later edits
-change only the top's path and the lookup of cells to pad, which found the
-same cells at the lane (its round logged no lookup warning), but the lane
-has not run them. The top's hand-off views have been written only as a
-trial on copies of top-5's final database and lane-5's views (views-top5),
-not from `make views`.
+reach the lane's round only through the lookup of cells to pad, which finds
+the cells that get_cells found there (its round logged no lookup warning),
+and the step for drivers still over the slew limit, which had none to take
+in lane-10's round. The lane has not run them. `make views` has run once, on top-15 and lane-10, and
+every view read back (views-15). The top's views will change with the
+next top build.
 
 ## Tools
 
