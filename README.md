@@ -72,12 +72,12 @@ the run that measured it (runs/runs.rst describes each run).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sample throughput | at least 16 pixels per cycle | 16.0 | lane-sign-5, top-sign-5 |
-| Resolve throughput | at least 16 pixels per cycle | 16.0 | lane-sign-5, top-sign-5 |
-| Resolve latency | at most 10 cycles | 7 | lane-sign-5, top-sign-5 |
-| Bench runs against the model | every run passes | lane 11 of 11 items, 16 of 16 gate-level runs; top 13 of 13 items, 18 of 18 gate-level runs | lane-sign-9, top-sign-5 |
-| Mutants caught | 26 of 30, and 14 of 20 in control | top 27 of 30 (3 proved equivalent) and 18 of 20; lane 28 of 30 and 20 of 20; no survivor can change a port of the top (runs/mutants-3.rst) | mutants-3 |
-| Coverage | 90% of lines and branches | top 100% of lines and branches, lane 100% of both | mutants-3 |
+| Sample throughput | at least 16 pixels per cycle | 16.0 | lane-sign-10, top-sign-14 |
+| Resolve throughput | at least 16 pixels per cycle | 16.0 | lane-sign-10, top-sign-14 |
+| Resolve latency | at most 10 cycles | 7 | lane-sign-10, top-sign-14 |
+| Bench runs against the model | every run passes | lane 11 of 11 items, 16 of 16 gate-level runs; top 13 of 13 items, 18 of 18 gate-level runs | lane-sign-10, top-sign-14 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | top 27 of 30 and 19 of 20; lane 28 of 30 and 20 of 20; no survivor of mutants-3 could change a port of the top (runs/mutants-3.rst) | top-sign-14, lane-sign-10 |
+| Coverage | 90% of lines and branches | top 100% of lines and branches, lane 100% of both | top-sign-14, lane-sign-10 |
 | Lane timing, 0.943 ns | setup and hold slack at least 0 at sign-off, every corner | setup +4.1 ps at SS (TT +80.7 ps, FF +122.0 ps), hold +6.8 ps at FF (SS +29.7 ps, TT +16.9 ps) | lane-sign-9, lane-sign-10 |
 | Lane clock | port registers near the mean arrival | latency 284 ps at SS, skew 54 ps, port registers within 34.6 ps, clock slew 45.5 ps; sign-off's clocks check passes | lane-sign-9 |
 | Lane slew | at most 320 ps | 0 pins over at every corner, worst 279.5 ps at SS | lane-sign-9 |
