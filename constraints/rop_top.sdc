@@ -49,11 +49,17 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set fabric [at_mean_arrival hclk]
 
+# Flat timing counts the core budgets from the mean over every register, the
+# lanes' included, which at FF lies 21 ps before the mean of the top's own
+# registers (flat-14), so the flow repairs hold at the core inputs against
+# 30 ps less input delay.
+set input_hold_margin [expr {[info exists ::env(SIGNOFF_MODE)] ? 0 : 30}]
+
 # Export stream and setup packets, west edge
 set west_inputs [get_ports {ex_valid ex_data[*] su_valid su_data[*]}]
 set west_outputs [get_ports {ex_ready su_ready}]
 set_input_delay {*}$core -max 380 $west_inputs
-set_input_delay {*}$core -min 0 $west_inputs
+set_input_delay {*}$core -min -$input_hold_margin $west_inputs
 set_output_delay {*}$core -max 380 $west_outputs
 set_output_delay {*}$core -min 0 $west_outputs
 
@@ -61,13 +67,13 @@ set_output_delay {*}$core -min 0 $west_outputs
 set bank_inputs [get_ports {bank_rd_data[*]}]
 set bank_outputs [get_ports {bank_rd_en[*] bank_rd_addr[*] bank_wr_en[*] bank_wr_addr[*] bank_wr_data[*] bank_wr_mask[*]}]
 set_input_delay {*}$core -max 330 $bank_inputs
-set_input_delay {*}$core -min 0 $bank_inputs
+set_input_delay {*}$core -min -$input_hold_margin $bank_inputs
 set_output_delay {*}$core -max 330 $bank_outputs
 set_output_delay {*}$core -min 0 $bank_outputs
 
 # Resolved pixels, east edge
 set_input_delay {*}$core -max 425 [get_ports pix_ready]
-set_input_delay {*}$core -min 0 [get_ports pix_ready]
+set_input_delay {*}$core -min -$input_hold_margin [get_ports pix_ready]
 set pixel_outputs [get_ports {pix_valid pix_data[*]}]
 set_output_delay {*}$core -max 425 $pixel_outputs
 set_output_delay {*}$core -min 0 $pixel_outputs
@@ -77,7 +83,7 @@ set core_scan_outputs [get_ports {scan_out[15] scan_out[14] scan_out[13] scan_ou
   scan_out[10] scan_out[9] scan_out[8] scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3]
   scan_out[2] scan_out[1]}]
 set_input_delay {*}$core -max 380 [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min -$input_hold_margin [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max 380 $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
 set_output_delay {*}$fabric -max 380 [get_ports {scan_out[0]}]

@@ -27,7 +27,8 @@ FLAT_SDC_func := $(FLAT_PROJECT)/constraints/rop_top.sdc
 FLAT_SDC_shift := $(FLAT_PROJECT)/constraints/rop_top_shift.sdc
 
 # Netlists and parasitics from ORFS's results, or with FLAT_SOURCE=signoff
-# from sign-off's output folders (layout/final.v, parasitics/CORNER.spef).
+# from sign-off's output folders (layout/final.v, parasitics/SS.spef and
+# FF.spef).
 # ORFS extracts once, so both corners read its one SPEF. FLAT_TOP_SPEF and
 # FLAT_LANE_SPEF override the parasitics of every corner.
 FLAT_SOURCE ?= orfs
@@ -36,8 +37,9 @@ FLAT_LANE_SIGNOFF ?= $(FLAT_PROJECT)/build/signoff/rop_lane
 ifeq ($(FLAT_SOURCE),signoff)
 FLAT_TOP_NETLIST ?= $(FLAT_TOP_SIGNOFF)/layout/final.v
 FLAT_LANE_NETLIST ?= $(FLAT_LANE_SIGNOFF)/layout/final.v
-flat_top_spef = $(or $(FLAT_TOP_SPEF),$(FLAT_TOP_SIGNOFF)/parasitics/$(1).spef)
-flat_lane_spef = $(or $(FLAT_LANE_SPEF),$(FLAT_LANE_SIGNOFF)/parasitics/$(1).spef)
+flat_signoff_corner = $(if $(filter slow,$(1)),SS,FF)
+flat_top_spef = $(or $(FLAT_TOP_SPEF),$(FLAT_TOP_SIGNOFF)/parasitics/$(call flat_signoff_corner,$(1)).spef)
+flat_lane_spef = $(or $(FLAT_LANE_SPEF),$(FLAT_LANE_SIGNOFF)/parasitics/$(call flat_signoff_corner,$(1)).spef)
 else
 FLAT_TOP_NETLIST ?= $(FLAT_TOP_RESULTS)/6_final.v
 FLAT_LANE_NETLIST ?= $(FLAT_LANE_RESULTS)/6_final.v
