@@ -51,9 +51,13 @@ set fabric [at_mean_arrival hclk]
 
 # Flat timing counts the core budgets from the mean over every register, the
 # lanes' included, which at FF lies 21 ps before the mean of the top's own
-# registers (flat-14), so the flow repairs hold at the core inputs against
+# registers (flat-14), so the flow and its timing ECO, which reads these
+# constraints in sign-off's mode, repair hold at the core inputs against
 # 30 ps less input delay.
-set input_hold_margin [expr {[info exists ::env(SIGNOFF_MODE)] ? 0 : 30}]
+set input_hold_margin 0
+if {![info exists ::env(SIGNOFF_MODE)] || [info exists ::env(ECO_STEP)]} {
+  set input_hold_margin 30
+}
 
 # Export stream and setup packets, west edge
 set west_inputs [get_ports {ex_valid ex_data[*] su_valid su_data[*]}]
