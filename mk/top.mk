@@ -129,16 +129,18 @@ $(eval $(call stamp_rule,$(TOP_STAMP)_eco,$(TOP_PROJECT)/flow/common/timing_eco.
     $(TOP_LANE_ROUTED)/rop_lane_slow.lib $(TOP_LANE_ROUTED)/rop_lane_fast.lib))
 $(call stamp,$(TOP_STAMP)_eco): $(TOP_LANE_ROUTED)/rop_lane_slow.lib
 
-# Rounds as step:input:input-sdc:output. top-sign-14 read hold 2.8 ps short
-# at FF on six scan hops after the repair's 5 ps margin, so the top repairs
-# hold to 10 ps.
+# Rounds as step:input:input-sdc:output. Sign-off read hold 2.8 ps short
+# at FF after the repair's 5 ps margin (top-sign-14) and 2.1 ps short after
+# 10 ps (top15-timing), on other endpoints each time, since the round's
+# route from the guides moves the clock wires too. The top repairs hold to
+# 15 ps.
 top_eco_rounds = set -o pipefail; cd $(FLOW_HOME) && for round in $(1); do \
 	  IFS=: read step input sdc output <<< "$$round"; \
 	  bash -c ". $(TOP_VARS) && ECO_STEP=$$step ECO_INPUT=$$input.odb ECO_INPUT_SDC=$$sdc.sdc \
 	    ECO_OUTPUT=$$output.odb ECO_SDC=$(TOP_SDC) ECO_EARLY_VIEWS=$(TOP_LANE_DIR) \
 	    ECO_LANE_VIEWS=$(TOP_LANE_ROUTED) \
 	    ECO_CLOCK_SCRIPTS='$(TOP_WORK)/scripts/clock_balance.tcl $(TOP_WORK)/scripts/eco_clock.tcl' \
-	    ECO_SETUP_SCRIPT=$(TOP_WORK)/scripts/vt_swap.tcl ECO_FULL_ROUTE=1 ECO_HOLD_MARGIN=10 ECO_UPSIZE_MARGIN=12 \
+	    ECO_SETUP_SCRIPT=$(TOP_WORK)/scripts/vt_swap.tcl ECO_FULL_ROUTE=1 ECO_HOLD_MARGIN=15 ECO_UPSIZE_MARGIN=12 \
 	    openroad -no_splash -exit -threads $(TOP_CORES) $(TOP_WORK)/scripts/timing_eco.tcl" 2>&1 \
 	    | tee $(TOP_LOGS)/5_4_eco_$${step}_$$output.log || exit 1; \
 	done
