@@ -118,6 +118,12 @@ top-15      top-14's balanced database    routed, GDS      -20.7     -24.6 (2   
             through the repair round      (1 h 7 min       (sign-    endpoints,   FF (3               passes
             again with the margins of     route)           off, SS)  sign-off)    end-
             bca72d4, 8 threads                                                    points)
+lane-11     lane-9's database through     routed, GDS,     +4.1      0 (sign-     +6.8 at   0         0 after 1     33,074
+            the ECO, final and views on   views            (sign-    off, SS)     FF                  pass (30 min  cells
+            commit bb2030c, 7 threads                      off, SS)                                   at 7
+            (ECO 5 cells, 11 nets):                                                                   threads)
+            libs, LEF and netlist equal
+            lane-9's byte for byte
 eco-route-  commit 3b6882b's ECO route    100 buffers      -         -            -         -         0 after 4     6,447
 tile        on a trial block of 16        routed in 330 s                                             passes (78,   cells
             chained gcd copies, 3         (fresh route                                                21, 15, 0)
@@ -235,6 +241,14 @@ lane-sign-10  make signoff-lane at -j 5 on lane-10 (commit 27b6fa4)    SIGNOFF P
                                                                        figure as lane-sign-9; mutants/boxes.v
                                                                        is still an empty file, so the lane's
                                                                        'tool:' row stays
+lane-sign-11  make signoff-lane at -j 7 on lane-11 (commit bb2030c)    SIGNOFF PASS, 28 checks in 715 s, every
+                                                                       figure as lane-sign-10; mutants/boxes.v
+                                                                       is still an empty file, so the lane's
+                                                                       'tool:' row stays
+lane-regen    the lane's synthesis, floorplan and first placement       3_3_place_gp.odb byte-identical to the
+              steps, run again by a second make that found the lane's  kept one (sha1 d2200860), so the lane's
+              synthesis stamp deleted, then do-3_3_place_gp in a copy  later stages were kept with their dates
+              of the build folder at 6 threads (commit cea5534)        put back in order (fix f72e00d)
 coverage-2    signoff --only coverage on commit 44b28ce                100% of lines, 99.1% of branches
 coverage-3    signoff --only coverage on commit 531209e                100% of lines, 99.55% of branches; the
                                                                        two stall arms of rop_tile_control's LOAD
