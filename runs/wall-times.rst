@@ -160,3 +160,35 @@ from an empty build folder reaches sign-off in about 3 h 40 min and its
 sign-off ends after about 4 h 45 min, within the six hours, while the
 lane's whole flow and sign-off (2 h 17 min) run beside it. No single
 ``make signoff`` from an empty build folder has run yet to show that.
+
+top-16
+------
+
+top-16 is the top built again from synthesis on the RTL with the scan head
+register (commits f72e00d to bb2030c), beside lane-11, which took the lane's
+routed database through its ECO, final stage and views once more. Both ran
+from ``make`` in one session. Times from the flow's logs and the log files'
+dates:
+
+============================  ==============================================
+Stage                         top-16
+============================  ==============================================
+Synthesis                     1 min 11 s at 8 threads
+Floorplan                     56 s
+Placement with repair         4 min 42 s
+Clock tree with repair        8 min 59 s
+Global route with repair      34 min 11 s (hold repair 18 min)
+Detailed route                45 min 5 s at 14 threads, 0 violations
+Balance round                 42 min at 14 threads
+Repair round                  54 min at 14 threads
+Final (fill, report, GDS)     7 min 1 s
+Lane ECO, final and views     39 min at 7 threads (route 30 min 34 s)
+Lane sign-off                 12 min at -j 7 (lane-sign-11)
+============================  ==============================================
+
+From the first synthesis step to the top's GDS took 3 h 26 min, with the
+lane's stages and sign-off inside that time on the cores the top left
+free. The lane's own flow from an empty folder, which this session did
+not run, adds its placement, tree and first route (lane-8: 2 h 37 min of
+detailed route at 10 threads) ahead of the top's balance round, which
+reads the routed lane's views.
