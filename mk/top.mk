@@ -118,10 +118,11 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb
 
 # Timing ECO on the extracted parasitics and the routed lane's views, which
 # writes the database that the final stage reads: a round that balances the
-# clock tree, then a round of repair on a new extraction (threshold-voltage
-# swaps in place on the setup paths, then slew and hold). Each round is a
-# target of its own, since each routes the top again. They run copies
-# of their scripts, which a later edit can't reach while OpenROAD reads them.
+# clock tree, a round of repair on a new extraction (threshold-voltage
+# swaps in place on the setup paths, then slew and hold), and a round of
+# swaps alone on the routed repair. Each round is a target of its own. They
+# run copies of their scripts, which a later edit can't reach while OpenROAD
+# reads them.
 TOP_LANE_ROUTED := $(TOP_PROJECT)/build/rop_lane/results/asap7/rop_lane/base
 TOP_LOGS := $(TOP_WORK)/logs/asap7/rop_top/base
 $(eval $(call stamp_rule,$(TOP_STAMP)_eco,$(TOP_PROJECT)/flow/common/timing_eco.tcl $(TOP_FLOW)/grt.tcl \
@@ -153,10 +154,18 @@ $(TOP_RESULTS)/5_4_balanced.odb: $(TOP_RESULTS)/5_3_fillcell.odb $(call stamp,$(
 	$(top_eco_scripts)
 	$(call top_eco_rounds,extract:5_3_fillcell:5_1_grt:5_4_balanced balance:5_3_fillcell:5_1_grt:5_4_balanced)
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_4_balanced.odb $(call stamp,$(TOP_STAMP)_eco)
+$(TOP_RESULTS)/5_4_repaired.odb: $(TOP_RESULTS)/5_4_balanced.odb $(call stamp,$(TOP_STAMP)_eco)
 	$(TOP_ORFS) vars
 	$(top_eco_scripts)
-	$(call top_eco_rounds,extract:5_4_balanced:5_4_balanced:5_route repair:5_4_balanced:5_4_balanced:5_route)
+	$(call top_eco_rounds,extract:5_4_balanced:5_4_balanced:5_4_repaired repair:5_4_balanced:5_4_balanced:5_4_repaired)
+
+# The swap round changes masters in place on the routed repair and routes
+# nothing. top-16's repair round left setup 8.7 ps short on three inputs
+# behind their hold buffers and one driver 1.3 ps over the slew limit.
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_4_repaired.odb $(call stamp,$(TOP_STAMP)_eco)
+	$(TOP_ORFS) vars
+	$(top_eco_scripts)
+	$(call top_eco_rounds,extract:5_4_repaired:5_4_repaired:5_route swap:5_4_repaired:5_4_repaired:5_route)
 
 # Final: metal fill, the final report with extracted parasitics, and
 # the GDS merged with the lane's

@@ -57,7 +57,26 @@ summary before
 # so that the nets of the cells it swaps are not routed again
 if {$::env(ECO_STEP) eq "repair" && [info exists ::env(ECO_SETUP_SCRIPT)]} {
   source $::env(ECO_SETUP_SCRIPT)
+  vt_swap_setup_paths $vt_swap_margin $vt_swap_rounds
+  vt_swap_report
   summary "after the in-place setup repair"
+}
+
+# Swap round: the routed repair's last setup and slew misses go to the SLVT
+# twins of their cells, which keep every wire, so nothing is placed or
+# routed again. A swap that takes a cell's hold under the repair's margin
+# is undone.
+if {$::env(ECO_STEP) eq "swap"} {
+  source $::env(ECO_SETUP_SCRIPT)
+  # No wire moves here, so the hold guard needs none of the route's margin.
+  set hold_margin 5.0
+  vt_swap_setup_paths $vt_swap_margin $vt_swap_rounds $hold_margin
+  vt_swap_slew_drivers 15.0 $hold_margin
+  vt_swap_report
+  summary "after the swaps"
+  orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+  file copy -force $::env(RESULTS_DIR)/$::env(ECO_INPUT_SDC) $::env(RESULTS_DIR)/[file rootname $::env(ECO_OUTPUT)].sdc
+  exit
 }
 
 # Cells, places and pins before the repair

@@ -1,13 +1,13 @@
 # Setup repair in place by threshold voltage, on extracted parasitics
 #
 # An LVT cell and its SLVT twin share one layout apart from the implant, so
-# a swap keeps every routed wire on its pins. The timing ECO's repair step
-# sources this script (ECO_SETUP_SCRIPT) once it has read the extracted
-# SPEF and the functional constraints, and before it starts the incremental
-# global route, so that the timing here is the extracted timing alone. Each
-# round swaps the LVT logic cells of the setup paths at SS that are within
-# the margin of failing; flops, clock gates, latches and physical cells keep
-# their masters.
+# a swap keeps every routed wire on its pins. The timing ECO sources this
+# script (ECO_SETUP_SCRIPT) once it has read the extracted SPEF and the
+# functional constraints: the repair round before its incremental global
+# route, so that the timing here is the extracted timing alone, and the
+# swap round on the routed repair. Each pass swaps the LVT logic cells of
+# the setup paths at SS that are within the margin of failing; flops, clock
+# gates, latches and physical cells keep their masters.
 
 # Every net at the top is routed again after the swaps. top-14's repair
 # round swapped to +3.4 ps on its extraction, and sign-off read -6.1 ps on
@@ -71,22 +71,89 @@ proc vt_path_cells {report} {
   return [lsort -unique $cells]
 }
 
-for {set round 1} {$round <= $vt_swap_rounds} {incr round} {
-  sta::redirect_string_begin
-  report_checks -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 \
-    -slack_max $vt_swap_margin -format full -fields {}
-  set report [sta::redirect_string_end]
-  set count 0
-  foreach cell [vt_path_cells $report] {
-    incr count [vt_swap_to_slvt $cell]
+# Worst hold slack at a cell's outputs in ps, or nothing when unconstrained
+proc vt_hold_slack {name} {
+  set worst {}
+  set pins [[sta::find_instance $name] pin_iterator]
+  while {[$pins has_next]} {
+    set pin [$pins next]
+    if {[$pin is_driver]} {
+      set slack [get_property $pin slack_min]
+      if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
+        set worst $slack
+      }
+    }
   }
-  utl::info FLW 185 "VT swap round $round: $count cells to SLVT, worst setup\
-    [sta::format_time [sta::worst_slack_cmd max] 1] ps"
-  if {$count == 0} {
-    break
+  $pins finish
+  return $worst
+}
+
+# Swaps of the given cells. With a hold margin, a swap that leaves a cell's
+# outputs under it is taken back.
+proc vt_swap_cells {cells {hold_margin ""}} {
+  set count 0
+  foreach cell $cells {
+    if {![vt_swap_to_slvt $cell]} {
+      continue
+    }
+    if {$hold_margin ne ""} {
+      set hold [vt_hold_slack $cell]
+      if {$hold ne "" && $hold < $hold_margin} {
+        replace_cell $cell [dict get $::vt_swapped $cell]
+        dict unset ::vt_swapped $cell
+        dict set ::vt_swapped_back $cell $hold
+        continue
+      }
+    }
+    incr count
+  }
+  return $count
+}
+set ::vt_swapped_back [dict create]
+
+proc vt_swap_setup_paths {margin rounds {hold_margin ""}} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    sta::redirect_string_begin
+    report_checks -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 \
+      -slack_max $margin -format full -fields {}
+    set report [sta::redirect_string_end]
+    set count [vt_swap_cells [vt_path_cells $report] $hold_margin]
+    utl::info FLW 185 "VT swap round $round: $count cells to SLVT, worst setup\
+      [sta::format_time [sta::worst_slack_cmd max] 1] ps"
+    if {$count == 0} {
+      break
+    }
   }
 }
-utl::info FLW 186 "VT swap: [dict size $::vt_swapped] cells to SLVT"
-dict for {name master} $::vt_swapped {
-  puts "  $name $master -> [[[[ord::get_db_block] findInst $name] getMaster] getName]"
+
+# Drivers within the margin of the library's slew limit (320 ps)
+proc vt_swap_slew_drivers {margin hold_margin} {
+  set_max_transition [expr {320.0 - $margin}] [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name pin]} {
+      continue
+    }
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst ne "NULL" && [[$inst findITerm $pin] isOutputSignal]} {
+      lappend drivers $name
+    }
+  }
+  set count [vt_swap_cells [lsort -unique $drivers] $hold_margin]
+  utl::info FLW 199 "VT swap: $count of [llength [lsort -unique $drivers]] drivers within\
+    $margin ps of the slew limit to SLVT"
+}
+
+proc vt_swap_report {} {
+  utl::info FLW 186 "VT swap: [dict size $::vt_swapped] cells to SLVT,\
+    [dict size $::vt_swapped_back] taken back for hold"
+  dict for {name master} $::vt_swapped {
+    puts "  $name $master -> [[[[ord::get_db_block] findInst $name] getMaster] getName]"
+  }
+  dict for {name hold} $::vt_swapped_back {
+    puts "  $name kept, hold [format %.1f $hold] ps as SLVT"
+  }
 }
