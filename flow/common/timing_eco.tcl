@@ -68,6 +68,7 @@ if {$::env(ECO_STEP) eq "repair" && [info exists ::env(ECO_SETUP_SCRIPT)]} {
 # is undone.
 if {$::env(ECO_STEP) eq "swap"} {
   source $::env(ECO_SETUP_SCRIPT)
+  set ::vt_swap_spef $spef
   # No wire moves here, so the hold guard needs none of the route's margin.
   set hold_margin 5.0
   vt_swap_setup_paths $vt_swap_margin $vt_swap_rounds $hold_margin

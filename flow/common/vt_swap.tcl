@@ -88,26 +88,45 @@ proc vt_hold_slack {name} {
   return $worst
 }
 
-# Swaps of the given cells. With a hold margin, a swap that leaves a cell's
-# outputs under it is taken back.
+# Swaps of the given cells. A swap drops the extracted parasitics of the
+# cell's nets for the resizer's estimates, which read the scan-mode tree of
+# top-16 at 1.7 ns of slew, so where the session names its SPEF
+# (vt_swap_spef) that is read again. With a hold margin, a swap that leaves
+# a cell's outputs under it is then undone.
 proc vt_swap_cells {cells {hold_margin ""}} {
-  set count 0
+  set swapped {}
   foreach cell $cells {
-    if {![vt_swap_to_slvt $cell]} {
-      continue
+    if {[vt_swap_to_slvt $cell]} {
+      lappend swapped $cell
     }
-    if {$hold_margin ne ""} {
-      set hold [vt_hold_slack $cell]
-      if {$hold ne "" && $hold < $hold_margin} {
-        replace_cell $cell [dict get $::vt_swapped $cell]
-        dict unset ::vt_swapped $cell
-        dict set ::vt_swapped_back $cell $hold
-        continue
-      }
-    }
-    incr count
   }
-  return $count
+  if {![llength $swapped]} {
+    return 0
+  }
+  vt_read_spef_again
+  if {$hold_margin eq ""} {
+    return [llength $swapped]
+  }
+  set undone 0
+  foreach cell $swapped {
+    set hold [vt_hold_slack $cell]
+    if {$hold ne "" && $hold < $hold_margin} {
+      replace_cell $cell [dict get $::vt_swapped $cell]
+      dict unset ::vt_swapped $cell
+      dict set ::vt_swapped_back $cell $hold
+      incr undone
+    }
+  }
+  if {$undone} {
+    vt_read_spef_again
+  }
+  return [expr {[llength $swapped] - $undone}]
+}
+
+proc vt_read_spef_again {} {
+  if {[info exists ::vt_swap_spef]} {
+    read_spef $::vt_swap_spef
+  }
 }
 set ::vt_swapped_back [dict create]
 
@@ -132,6 +151,7 @@ proc vt_swap_slew_drivers {margin hold_margin} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators
   set report [sta::redirect_string_end]
+  set_max_transition 320.0 [current_design]
   set drivers {}
   foreach line [split $report "\n"] {
     if {![regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name pin]} {
