@@ -143,3 +143,43 @@ Flat timing of top-14 with lane-10 (flat-14) reads the boundary from lane
 to top at +15.2 ps setup at SS and +2.1 ps hold at FF, and from top to
 lane at -7.5 ps setup, a slice column's ``lane_rst_n`` into a clock gate
 inside lane 15, which the top's sign-off meets through the lane's view.
+
+Input hold in flat timing
+-------------------------
+
+flat-14 read hold -18.7 ps at FF from ``ex_data`` into the export ingress
+registers, in both modes, where the top's own sign-off met every input.
+The port budgets count from the register nearest the mean clock arrival,
+and a flat session takes that mean over every register of the block, the
+lanes' included, while the top alone (the lanes as macros) takes it over
+the top's own. A copy of the flat check with a few extra reports, run at
+FF on top-sign-14's and lane-sign-10's netlists and SPEF, read::
+
+    DIAG flat mean 493.62111921596437
+    DIAG arrival u_setup_ingress.out_data[107]$_DFF_P_/CLK clk {default 5.148779735897335e-10}
+    DIAG top-only mean 5.148764813215027e-10 over 9587
+
+The top's reference register (``u_setup_ingress.out_data[107]``) clocks at
+514.9 ps, 21.3 ps after the flat mean of 493.6 ps, so every core input
+reads 21 ps less hold in the flat session than at the top. The routed
+balance leaves the top's registers after the lanes' at both corners (top-16:
++19.5 ps at SS, +8.4 ps at FF once padded), so this will stay.
+
+The top's SDC now takes the core inputs' hold budget 30 ps short wherever
+the flow or its timing ECO reads it, and sign-off and flat timing read the
+budget as it is (commit 8ba81fe). Flat timing from sign-off's folders also
+read the wrong file names for the SPEF (fast.spef for FF.spef), fixed in
+the same change.
+
+==============================  ==================  ==================
+Figure (flat, FF)               flat-14             flat-17
+==============================  ==================  ==================
+Hold, func and shift            -18.7 ps            +6.3 ps
+Lane to top hold                +2.1 ps             +23.5 ps
+Top to lane hold                +45.7 ps            +36.2 ps
+Setup at SS                     -7.5 ps             +11.6 ps
+==============================  ==================  ==================
+
+flat-14's setup miss at SS was a slice column's ``lane_rst_n`` into a
+clock gate in lane 15, behind an 88 ps hold buffer and a launch clock that
+a slew buffer had made 63 ps later. top-16 reads that path at +28.1 ps.

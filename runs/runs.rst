@@ -124,6 +124,14 @@ lane-11     lane-9's database through     routed, GDS,     +4.1      0 (sign-   
             (ECO 5 cells, 11 nets):                                                                   threads)
             libs, LEF and netlist equal
             lane-9's byte for byte
+top-16      the top from synthesis on     routed, GDS      +11.0     0 (sign-     +6.3 at   0         0 after 9,    64,001
+            the scan-head RTL, commits                     (sign-    off, SS)     FF                  10 and 7      cells
+            f72e00d to 376ab62, 8                          off, SS)                                   passes in
+            threads to global route,                                                                  the three
+            14 for the route and both                                                                 routes; the
+            routed rounds, then the                                                                   swap round
+            swap round (83 cells to                                                                   routes
+            SLVT in place)                                                                            nothing
 eco-route-  commit 3b6882b's ECO route    100 buffers      -         -            -         -         0 after 4     6,447
 tile        on a trial block of 16        routed in 330 s                                             passes (78,   cells
             chained gcd copies, 3         (fresh route                                                21, 15, 0)
@@ -249,6 +257,34 @@ lane-regen    the lane's synthesis, floorplan and first placement       3_3_plac
               steps, run again by a second make that found the lane's  kept one (sha1 d2200860), so the lane's
               synthesis stamp deleted, then do-3_3_place_gp in a copy  later stages were kept with their dates
               of the build folder at 6 threads (commit cea5534)        put back in order (fix f72e00d)
+flat-diag     a copy of the flat check with reports of the mean        flat mean 493.6 ps, the top's reference
+              clock arrivals, func FF, on top-sign-14's and            register 514.9 ps, the mean of the top's
+              lane-sign-10's netlists and SPEF, 1 thread               9,587 registers alone 514.9 ps
+top-sign-16   signoff run -j 10 --record on top-16 before the swap     stopped after its timing checks, which
+              round (commit 31eff29), so nothing was recorded          passed rtl, equiv, hold and 18 other
+                                                                       checks: setup -8.7 ps at SS (3 ex_data
+                                                                       bits), 1 pin at 321.3 ps (place15959/Y)
+flat-16       make check-flat-timing FLAT_SOURCE=signoff on            func FF hold +6.3 ps; func SS setup -8.1
+              top-sign-16's and lane-sign-11's netlists and SPEF       ps (the same ex_data bits); stopped
+                                                                       after the func sessions
+swap-check    the swap round's extraction and timing once more on      setup +12.1 ps, hold +4.5 ps with the
+              top-16's swapped 5_route.odb, 4 threads (outside make)   input margin, no driver within 15 ps of
+                                                                       the slew limit, so nothing to swap
+checks-17     make checks and check-slices-instances on top-16's and   reset 0 of 53 and 0 of 3; 4 lane chains
+              lane-11's final databases                                and 16 top chains flushed (4,809, 4,335
+                                                                       and 4,334 flops); SLVT 6.35% lane, 4.89%
+                                                                       top; 57.04%; channels 6.048 um; 488
+                                                                       slice registers at 0.000 um in each of
+                                                                       16 lanes
+flat-17       make check-flat-timing FLAT_SOURCE=signoff on            PASS in all four sessions: func SS setup
+              top-sign-17's and lane-sign-11's netlists and SPEF,      +11.6 ps, hold +6.3 ps at FF in both
+              2 sessions of 2 threads                                  modes, +7.6 ps at SS; boundaries: lane
+                                                                       to top +44.4 ps setup, +23.5 ps hold,
+                                                                       top to lane +28.1 ps and +36.2 ps
+idle-17       make check-idle-power on top-16's and lane-11's final    PASS: idle 10.71% of full load (15.59 of
+              netlists with the flow's SPEF, 2 threads                 145.62 mW); lanes 8.19% of 116.05 mW,
+                                                                       top 20.60% of 29.57 mW; every one of
+                                                                       2,009,450 pins annotated
 coverage-2    signoff --only coverage on commit 44b28ce                100% of lines, 99.1% of branches
 coverage-3    signoff --only coverage on commit 531209e                100% of lines, 99.55% of branches; the
                                                                        two stall arms of rop_tile_control's LOAD

@@ -459,3 +459,73 @@ repair round now does that after repair_design at the top
 hold remains 2.1 ps short after a 10 ps margin, so the margin between the
 round's estimate and sign-off's reading after a route is larger than the
 round allows for.
+
+The top from synthesis, and a swap round (top-16)
+-------------------------------------------------
+
+top-16 is the top built again from synthesis on the RTL with the scan
+head register, through all three rounds, with hold repaired to 15 ps and
+the core inputs' hold budget taken 30 ps short in the flow and the ECO
+(runs/lane-to-top.rst, section Input hold in flat timing). The balance
+round's own lines::
+
+    ECO before   worst slack max -41.5  min -21.4
+    [INFO FLW-0152] top registers against lane registers routed, before the balance: slow -5.3 ps (top within 274.4, lanes within 9.2) fast -5.9 ps (top within 155.1, lanes within 8.2)
+    [INFO FLW-0196] routed clock balance: top registers +19.5 ps (SS) and +8.4 ps (FF) against the lanes once padded, 1 buffers ahead of the lane branch, 2.0 ps left at the worse corner
+    [INFO FLW-0198] routed clock balance: 38 clock pins over 55 ps at SS, each given a buffer
+    ECO after    worst slack max -1.9  min -27.7
+
+and the repair round's::
+
+    [INFO FLW-0185] VT swap round 1: 3 cells to SLVT, worst setup 20.4 ps
+    [INFO RSZ-0034] Found 73 slew violations.
+    [INFO FLW-0190] ECO: 0 buffers on setup paths to BUFx12f, worst setup 20.4 ps
+    [INFO RSZ-0046] Found 4594 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 397 hold buffers.
+    [INFO FLW-0181] ECO: 4925 cells new, resized, moved or beside those, 9784 nets to route again
+
+Both rounds routed every net again from its guides to 0 violations (balance
+19,223, 3,039, 1,890, 50, 2, 1, 1, 1, 1, 0; repair 19,789, 3,258, 2,051,
+49, 7, 7, 0). The ECO's hold figures count the input margin, so -27.7 ps
+there is about +2 ps for sign-off on those inputs.
+
+Sign-off of that database (top-sign-16, stopped after its timing checks
+once the fix below was ready) met rtl, equiv and hold at every corner. It
+read setup 8.7 ps short at SS on three ``ex_data`` bits into the export
+ingress, behind the hold buffers that the input margin had added after the
+swaps, and ``place15959/Y`` 1.3 ps over the 320 ps slew limit, a net that
+the round had routed again after its slew step.
+
+Neither needs new wires. A third round now takes the routed repair and
+swaps to their SLVT twins the cells of the setup paths within 12 ps and
+the drivers within 15 ps of the slew limit, in place, and writes the
+database without placing or routing anything. A swap that leaves hold at
+the cell under 5 ps is undone. The first version judged hold and slew after
+its swaps on the resizer's estimates, since ``replace_cell`` drops the
+extracted parasitics of the cell's nets (the scan-mode tree read 1.7 ns of
+slew there), so the round now reads its SPEF again after each set of swaps
+(commit 376ab62). Its lines::
+
+    ECO before   worst slack max -7.5  min 4.5
+    [INFO FLW-0185] VT swap round 1: 67 cells to SLVT, worst setup 12.1 ps
+    [INFO FLW-0199] VT swap: 16 of 16 drivers within 15.0 ps of the slew limit to SLVT
+    [INFO FLW-0186] VT swap: 83 cells to SLVT, 0 taken back for hold
+    ECO after    worst slack max 12.1  min 4.5
+
+An extraction of the swapped database in a session of its own read the
+same +12.1 ps and no driver within 15 ps of the limit. The round took
+2 min 20 s with its extraction.
+
+==================  ===================  ===================  ===================
+Figure              top-sign-14          top-sign-16 (repair  top-sign-17 (swap
+                                         round)               round)
+==================  ===================  ===================  ===================
+Setup at SS         -6.1 ps, 1 endpoint  -8.7 ps, 3           +11.0 ps
+                                         endpoints
+Setup at TT, FF     +127.3 ps, -         not kept             +143.3, +203.8 ps
+Hold at FF          -2.8 ps, 6           met                  +6.3 ps
+                    endpoints
+Hold at SS, TT      +0.3 ps, -           met                  +7.6, +10.7 ps
+Slew over 320 ps    1 pin (321.5 ps)     1 pin (321.3 ps)     none
+rtl, equiv          fail (lane scan_in)  pass                 pass
+==================  ===================  ===================  ===================

@@ -130,9 +130,13 @@ on those pins (Top routing, section Sign-off of the routed top). No top with
 the head register has been routed or signed off yet, so neither check has
 judged it.
 
-Not yet done
-------------
+On the routed top (top-16)
+--------------------------
 
-top-10 is not yet routed. Setup and hold of the scan paths in both modes on
-the extracted wires, and the scan flush on the final netlist, are still to
-come.
+top-16 was built from synthesis with the head register and routed through
+its ECO rounds. Its sign-off (top-sign-17) passed rtl (6 of 6 items) and
+equiv (6 of 6), which had failed on every lane's ``scan_in[0]`` in
+top-sign-14, and met setup and hold in shift mode at every corner (worst
+hold +6.3 ps at FF, as in functional mode). The scan flush on the final
+netlist (checks-17) flushed all 16 chains: chain 0 with 4,809 flops, chains 8 and 12 with 4,334
+and the others with 4,335, the lengths that the placed trial gave.
