@@ -31,16 +31,16 @@ rop_top,bench_resolve_px_per_cycle,16
 rop_top,bench_sample_px_per_cycle,16
 rop_top,bench_seam_only_cycles,331
 rop_top,bench_seam_quads,607
-rop_top,cell_area_um2,9067.33
+rop_top,cell_area_um2,9054.41
 rop_top,core_area_um2,202633
 rop_top,die_area_um2,204529
 rop_top,excepted_endpoints,796
 rop_top,exceptions,15
-rop_top,hold_slack_ns,-0.024621
+rop_top,hold_slack_ns,0.006255
 rop_top,max_delays_ns,0.943
 rop_top,period_ns,0.943
-rop_top,power_mw,139.062
-rop_top,setup_slack_ns,-0.122815
-rop_top,synth_cells,39400
-rop_top,timed_endpoints,62821
-rop_top,wire_length_um,1.04275e+06
+rop_top,power_mw,141.998
+rop_top,setup_slack_ns,0.01096
+rop_top,synth_cells,38839
+rop_top,timed_endpoints,62863
+rop_top,wire_length_um,1.09077e+06
