@@ -270,6 +270,28 @@ flat-16       make check-flat-timing FLAT_SOURCE=signoff on            func FF h
 swap-check    the swap round's extraction and timing once more on      setup +12.1 ps, hold +4.5 ps with the
               top-16's swapped 5_route.odb, 4 threads (outside make)   input margin, no driver within 15 ps of
                                                                        the slew limit, so nothing to swap
+top-sign-17   signoff run -j 11 --record on top-16 after the swap      SIGNOFF PASS, 29 checks in 41 min: setup
+              round (commit 028ae08), with lane-11's views             +11.0 ps at SS, +143.3 ps at TT, +203.8 ps
+                                                                       at FF; hold +6.3 ps at FF, +7.6 ps at SS,
+                                                                       +10.7 ps at TT, the same in shift mode;
+                                                                       no pin over the slew limit; clock pins
+                                                                       at most 54.7 ps at TT; port registers
+                                                                       within 43.3 ps; latency 660 ps at SS,
+                                                                       skew 282 ps; drc (410 windows), lvs,
+                                                                       routing, ir 0.95%, rtl 6 of 6, equiv,
+                                                                       gatesim 18 of 18, mutants 27 of 30 and
+                                                                       19 of 20; 142.0 mW; runs/signoff.csv
+                                                                       renewed
+views-17      make views at 3 threads on top-16's and lane-11's final  every view read back: top LEF 639.576 by
+              databases, then make views-check                         319.788 um, 5,892 pins, 13 obstructions;
+                                                                       8,712 arc sets a corner; 64,017
+                                                                       instances; at the ports setup +83.0 ps
+                                                                       and hold +81.9 ps at SS, +242.8 ps and
+                                                                       +38.5 ps at FF; the lane's views, equal
+                                                                       to views-15's, read setup -7.5 ps at SS
+                                                                       against the functional SDC at the lane's
+                                                                       ports with the wrapper's drivers; both
+                                                                       GDS read back
 checks-17     make checks and check-slices-instances on top-16's and   reset 0 of 53 and 0 of 3; 4 lane chains
               lane-11's final databases                                and 16 top chains flushed (4,809, 4,335
                                                                        and 4,334 flops); SLVT 6.35% lane, 4.89%
