@@ -181,23 +181,21 @@ full-load window of the workload run.
      - Run
    * - Lane, from its M6 pins to its cell rails
      - 0.5%
-     - 0.29% (2.0 mV)
-     - lane-sign-5
+     - 0.34% (2.4 mV)
+     - lane-sign-11
    * - Top, from the bumps to the lane pins and the cells of the top
      - 2.5%
-     - 0.96% on VSS (6.70 mV), 0.91% on VDD (6.34 mV), both worst at
-       one buffer in the channel between lanes 0 and 1
-     - top-sign-5d
+     - 0.95% (6.64 mV, the worse rail)
+     - top-sign-17
    * - Block, from the bumps to the cell rails
      - 3%
      - not measured as one figure
      -
 
 By the split, the block takes the whole 3% and leaves nothing to the chip.
-Measured, the block drops at most 0.29% + 0.96% = 1.25%, since the two
-drops add, which leaves the chip 1.75% of the 3% with the bumps on the
-centres above. The figures are from lane-5 and top-5, and the next routed
-build changes them little, since its grid is the same.
+Measured, the block drops at most 0.34% + 0.95% = 1.29%, since the two
+drops add, which leaves the chip 1.71% of the 3% with the bumps on the
+centres above.
 
 Clocks
 ------
@@ -226,9 +224,13 @@ tree and routing, section Clock tree). Each lane carries its own tree
 behind its clock pin. ``hclk`` has a small tree of its own in the west
 column.
 
-The table gives what the records hold of the ``clk`` tree. Port budgets
-count from the mean register arrival, and the first row is therefore the
-figure that the chip balances the clocks of the neighbours to.
+The table gives what the records hold of the two trees. Port budgets
+count from the mean arrival at the top's registers, and the first row is
+therefore the figure that the chip balances the clocks of the neighbours
+to. Taken over every register of the block, the lanes' included, the mean
+lies 21 ps earlier at FF, and the core inputs meet hold against that
+earlier mean as well (flat-17, and Lane to top, section Input hold in flat
+timing).
 
 .. list-table::
    :header-rows: 1
@@ -240,45 +242,44 @@ figure that the chip balances the clocks of the neighbours to.
      - FF
      - Run
    * - Mean register arrival, from the ``clk`` pin
-     - 613 ps
-     - not measured
-     - not measured
-     - top-sign-5d
+     - 660 ps
+     - 518 ps
+     - 438 ps
+     - top-sign-17
+   * - Mean register arrival, from the ``hclk`` pin
+     - 132 ps
+     - 100 ps
+     - 82 ps
+     - top-sign-17
    * - Port registers more than 47 ps (5% of the period) from the mean
-     - none, the widest 46.9 ps over the modes and corners
+     - none, the widest 43.3 ps over the modes and corners
      -
      -
-     - top-sign-14
-   * - Spread of register arrivals in the top
-     - 280 ps
-     - not measured
-     - 217 ps
-     - top-5, clock tree
-   * - Gated branches of the slice columns
+     - top-sign-17
+   * - Skew between the top's registers
+     - 282 ps
      - not measured
      - not measured
-     - 375 ps (``g_column[7]``) to 484 ps (``g_column[6]``)
-     - top-sign-5
-   * - Clock pins of the lanes against the mean register arrival
-     - about 280 ps earlier
+     - top-sign-17
+   * - Top registers against lane registers, after the routed balance
+     - 19.5 ps later
      - not measured
-     - not measured
-     - top-sign-5d
+     - 8.4 ps later
+     - top-16, balance round
    * - Clock pins over the 60 ps slew limit, which applies at TT
      - not checked
-     - 19 of 10,057, worst 75.5 ps (``u_region_table.next_ready/CLK``)
+     - none, the worst 54.7 ps
      - not checked
-     - top-sign-14
+     - top-sign-17
    * - Inside a lane, from its clock pin
-     - latency 278 ps, skew 64 ps, port registers within 19.9 ps of the
-       mean (corner not recorded)
+     - latency 284 ps, skew 54 ps, port registers within 34.6 ps of the
+       mean
      -
      -
-     - lane-sign-5
+     - lane-sign-9
 
-The mean arrival at TT and FF has not been measured, and neither has any
-figure of the ``hclk`` tree. The port register spread and the clock slew
-are open (Open items).
+The lane figures are lane-sign-9's, which lane-sign-11 repeats. The
+``hclk`` tree has no other figure in the records.
 
 Crossing between clk and hclk
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -502,20 +503,14 @@ the RTL sees it low.
    * - The four chains of lane i
      - 933, 934, 934 and 934, 3,735 in all
      - lane-2, repeated by lane-5
-   * - The share of the top and the tail flop
-     - not measured
-     -
-   * - Whole chain
-     - not measured
-     -
+   * - Whole chain, as the scan flush traced it on the final netlists
+     - 4,809 for chain 0 (with the ``hclk`` flops), 4,334 for chains 8 and
+       12, 4,335 for the others
+     - checks-17
 
-The share of the top in each chain has not been counted on top-5, and the
-length of a load and its time at the 100 MHz shift clock have not been
-measured either. The last count, on top-3 with an earlier stitch, flushed
-all chains in 4,834 shift cycles. All 16 chains flush through the routed
-netlists of top-5 and lane-5 (top5-checks). No top with the head register
-has been routed yet, so its chains have only been counted after placement
-(Top scan structure, section Head register in the RTL).
+All 16 chains flush through the final netlists of top-16 and lane-11
+(checks-17). The length of a load and its time at the 100 MHz shift clock
+have not been measured.
 
 ==============  ======  ======
 Pin             func    shift
@@ -531,9 +526,9 @@ and the tester keeps both resets released. ``scan_en`` selects the scan
 path in each flop and opens the clock gates. ``scan_mode`` does only one
 thing. It bypasses the reset synchronisers of the top, so that the resets
 come straight from the pins under the control of the tester, and in the
-lanes it reaches no cell. Shift has +708.0 ps of setup across both levels
-(flat-5), but the hold misses of the top on scan hops remain in shift as
-well (Open items).
+lanes it reaches no cell. Shift has +728.5 ps of setup and +6.3 ps of
+hold across both levels (flat-17), and the top's sign-off meets both at
+every corner (top-sign-17).
 
 Power consumption
 -----------------
@@ -550,23 +545,23 @@ specification allows at most 15% of full load at idle.
      - Value
      - Run
    * - Full load, block
-     - 143.03 mW (16 lanes 114.81 mW, top 28.22 mW)
-     - idle-5
+     - 145.62 mW (16 lanes 116.05 mW, top 29.57 mW)
+     - idle-17
    * - Idle, block
-     - 14.30 mW, 10.00% of full load (lanes 7.54%, top 20.01%)
-     - idle-5
+     - 15.59 mW, 10.71% of full load (lanes 8.19%, top 20.60%)
+     - idle-17
    * - Full load, one lane, sign-off at TT
-     - 6.93 mW
-     - lane-sign-5
+     - 7.03 mW
+     - lane-sign-11
    * - Full load, figure of the top sign-off
-     - 139.06 mW
-     - top-sign-5d
+     - 142.00 mW
+     - top-sign-17
 
-Idle-5 ran on the final netlists of lane-5 and top-5 with the flow's SPEF,
-at the typical corner. Leakage alone, peak current and power at SS or FF
-have not been measured. The idle share of the top rose from 16.29%
-(idle-4) to 20.01%, and its 12,360 hold delay cells are a likely cause that
-has not been measured (Top rebuild, section Project checks).
+idle-17 ran on the final netlists of top-16 and lane-11 with the flow's
+SPEF, at the typical corner, with every one of 2,009,450 pins annotated.
+Leakage alone, peak current and power at SS or FF have not been measured.
+The top's idle share is about a fifth, and its 14,801 hold delay cells are
+a likely part of that, which has not been measured.
 
 Hand-off views
 --------------
@@ -615,9 +610,9 @@ and SPEF with the shift SDC.
 For timing the block at the chip, use the two mode SDCs. The functional
 SDC holds ``scan_en`` and ``scan_mode`` low only when ``SIGNOFF_MODE`` is
 set in the environment. Without it, it gives the settings of the flow,
-which leave the scan pins free and add 80 ps of hold uncertainty at the
-clock pins of the lanes. ``6_final.sdc`` carries those flow settings as
-well. The mode SDCs take the reference of their budgets from a procedure
+which leave the scan pins free, add 80 ps of hold uncertainty at the
+clock pins of the lanes and take the core inputs' hold budget 30 ps short.
+``6_final.sdc`` carries the flow settings of its synthesis as well. The mode SDCs take the reference of their budgets from a procedure
 file of the sign-off command (``/opt/signoff/sdc.tcl``), which a chip tool must
 load or replace with the mean register arrival of each corner.
 
@@ -641,23 +636,21 @@ a wrapper around the block and the functional SDC, the final netlist
 linked with its SPEF and the shift SDC, and the GDS in KLayout. It never
 starts a build.
 
-``make views`` ran once, on top-15's final database and lane-10's, and
-every view read back (views-15). The top's LEF is 639.576 by 319.788 um
-with 5,892 pins and 13 obstructions, each corner's Liberty holds 8,712
-arc sets, and the netlist links 61,477 instances. Read back against the
-functional SDC at the block's ports, the worst slack is +43.7 ps setup and
-+73.0 ps hold at SS, and +224.5 ps setup and +38.3 ps hold at FF. These
-views are of a top whose RTL predates the scan head register and whose
-timing misses inside (Open items), so the next top build will replace
-them.
+``make views`` ran on top-16's final database and lane-11's, and every
+view read back (views-17). The top's LEF is 639.576 by 319.788 um with
+5,892 pins and 13 obstructions, each corner's Liberty holds 8,712 arc
+sets, and the netlist links 64,017 instances. Read back against the
+functional SDC at the block's ports, the worst slack is +83.0 ps setup and
++81.9 ps hold at SS, and +242.8 ps setup and +38.5 ps hold at FF.
 
 Open items
 ----------
 
-The block is not signed off. The lane passes every check of sign-off. The
-top passes 24 checks, among them drc over 410 windows, lvs, routing, the
-static drop (1.06%), the bench (13 of 13) and the gate-level runs (18 of
-18). These items remain open.
+Each level passes every check of sign-off on its own: the top with 29
+checks (top-sign-17) and the lane with 28 (lane-sign-11), and every own
+check passes on the final netlists (checks-17, flat-17, idle-17). The
+block is not yet signed off, since one ``make signoff`` from an empty build
+folder has not been run, and release 1.0 has not been made.
 
 .. list-table::
    :header-rows: 1
@@ -666,39 +659,16 @@ static drop (1.06%), the bench (13 of 13) and the gate-level runs (18 of
    * - Item
      - Figure and cause
      - Run
-   * - Top setup
-     - -6.1 ps at SS on one endpoint, lane 8's ``px_data[2]`` into
-       ``u_collect.collected[258]``. The ECO's swaps ended too close to the
-       limit before the top was routed again.
-     - top-sign-14
-   * - Top hold
-     - -2.8 ps at FF on six scan hops in the output FIFO, in both modes.
-     - top-sign-14
-   * - Top slew
-     - One pin 1.5 ps over the 320 ps limit at SS, a buffer into lane 6's
-       ``op_data[37]``.
-     - top-sign-14
-   * - Top clock
-     - 19 clock pins over 60 ps at TT, worst 75.5 ps, on leaf nets that span
-       slice columns.
-     - top-sign-14
-   * - RTL comparison and equivalence
-     - The lanes' ``scan_in[0]`` pins were wired by the layout to a head
-       flop that the RTL did not have. The RTL now has the head register
-       (section Scan), and the top must be built again from synthesis.
-     - top-sign-14
-   * - Flat timing
-     - Functional setup at SS of -7.5 ps from a slice column's
-       ``lane_rst_n`` into a clock gate inside lane 15, and hold at FF of
-       -18.7 ps from ``ex_data`` into the export ingress registers. Sign-off
-       of each level alone meets both.
-     - flat-14
+   * - Build from an empty folder
+     - top-16 and lane-11 ran from ``make`` in one session, with stages
+       held by ``make -o`` while scripts that they didn't read changed.
+       One ``make signoff`` from an empty build folder has still to show
+       the same results.
+     - top-16, lane-11
    * - Figures not measured
-     - The mean clock arrival at TT and FF, the figures of the ``hclk``
-       tree and the length of a load at the shift clock.
+     - The skew of the top's registers at TT and FF, the ``hclk`` tree
+       beyond its mean arrival, and the length of a load at the shift clock.
      -
 
 The mutants check of sign-off also has an open fault of the installed
-tools, which does not concern the design. The flow's ECO margins and the
-clock-pin buffering have been changed after top-sign-14 for each of the
-first four items.
+tools, which does not concern the design.
