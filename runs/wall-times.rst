@@ -182,13 +182,20 @@ Detailed route                45 min 5 s at 14 threads, 0 violations
 Balance round                 42 min at 14 threads
 Repair round                  54 min at 14 threads
 Final (fill, report, GDS)     7 min 1 s
+Swap round, with extraction   2 min 20 s at 4 threads
+Final again                   7 min at 4 threads
+Sign-off                      41 min at -j 11 (top-sign-17; clocks 38 min,
+                              drc 41 min)
 Lane ECO, final and views     39 min at 7 threads (route 30 min 34 s)
 Lane sign-off                 12 min at -j 7 (lane-sign-11)
 ============================  ==============================================
 
 From the first synthesis step to the top's GDS took 3 h 26 min, with the
 lane's stages and sign-off inside that time on the cores the top left
-free. The lane's own flow from an empty folder, which this session did
+free. The swap round came after a first sign-off (top-sign-16, stopped
+after 32 minutes), so the top's GDS was written twice. With the swap round
+in place from the start, synthesis to the end of the top's sign-off takes
+about 4 h 15 min on this machine. The lane's own flow from an empty folder, which this session did
 not run, adds its placement, tree and first route (lane-8: 2 h 37 min of
 detailed route at 10 threads) ahead of the top's balance round, which
 reads the routed lane's views.
