@@ -132,6 +132,12 @@ top-16      the top from synthesis on     routed, GDS      +11.0     0 (sign-   
             routed rounds, then the                                                                   swap round
             swap round (83 cells to                                                                   routes
             SLVT in place)                                                                            nothing
+lane-12     lane-11's ECO again on the    stopped in the   -         -            -         -         584 after     -
+            script of 376ab62 (which      ECO's second                                                the first
+            changed only the top's        route pass                                                  pass, where
+            steps), 7 threads beside CI                                                               lane-11's
+            in a clone: the same 5                                                                    first pass
+            cells and 11 nets                                                                         left 0
 eco-route-  commit 3b6882b's ECO route    100 buffers      -         -            -         -         0 after 4     6,447
 tile        on a trial block of 16        routed in 330 s                                             passes (78,   cells
             chained gcd copies, 3         (fresh route                                                21, 15, 0)
