@@ -94,9 +94,10 @@ byte. The script has changed since in the top's steps alone (the swap
 round and the repair round's swap call), which the lane's round doesn't
 reach, so its stamp sends the lane's ECO round again on the next `make`.
 A rerun of it (lane-12) made the same 5 changes but its route's first pass
-left 584 violations where lane-11's left none, so the detailed router does
-not repeat exactly here at a fixed thread count. It was stopped, and the
-build folder keeps lane-11's results, which the top's sign-off read.
+left 584 violations where lane-11's left none at the same thread count,
+whereas lane-10 had repeated lane-9 byte for byte. The cause has not been
+traced. lane-12 was stopped, and the build folder keeps lane-11's
+results, which the top's sign-off read.
 flow/common/vt_swap.tcl still repeats the swap procedures of the lane's
 threshold-voltage ECO script, which is to source it once the lane is built
 again. `make views` ran on top-16 and lane-11, and every view read back
