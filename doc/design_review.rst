@@ -165,9 +165,8 @@ from the project's table of runs, that showed it.
        (first split 0.7 out and 0.5 in), and each has a minimum delay for
        hold.
      - flat timing script
-     - exchange paths met through the top on lane views (top-3: setup
-       +353 ps after the clock tree, hold +76.1 ps at global route); the
-       flat script not yet run on routed data
+     - met across both routed levels (flat-17: lane to lane +264.7 ps
+       setup at SS, +54.5 ps hold at FF)
    * - D16
      - The lane bank-port budget left 30 ps for the port buffers of the top,
        and a ``BUFx2`` at SS into 10 fF alone takes about 50 ps.
