@@ -259,7 +259,7 @@ lane-sign-11  make signoff-lane at -j 7 on lane-11 (commit bb2030c)    SIGNOFF P
                                                                        figure as lane-sign-10; mutants/boxes.v
                                                                        is still an empty file, so the lane's
                                                                        'tool:' row stays
-lane-regen    the lane's synthesis, floorplan and first placement       3_3_place_gp.odb byte-identical to the
+lane-regen    the lane's synthesis, floorplan and first placement      3_3_place_gp.odb byte-identical to the
               steps, run again by a second make that found the lane's  kept one (sha1 d2200860), so the lane's
               synthesis stamp deleted, then do-3_3_place_gp in a copy  later stages were kept with their dates
               of the build folder at 6 threads (commit cea5534)        put back in order (fix f72e00d)
