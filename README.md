@@ -33,9 +33,12 @@ The block is not yet signed off by the definition of the project: one
 `make signoff` from an empty build folder has not been run. top-16 and
 lane-11 were built from `make` in one session, the top from synthesis and
 the lane from its routed database through its ECO, final stage and views,
-with several stages held by `make -o` while scripts that they did not read
-changed (runs/wall-times.rst, section top-16). The lane's ECO script has
-changed since lane-11 only in the top's steps. Release 1.0 has not been
+with stages held by `make -o` once they had run (runs/wall-times.rst,
+section top-16). The top's SDC changed after its synthesis, so its stage
+databases carry the constraints from before the core inputs' hold margin,
+which only the ECO rounds applied, and a clean build will apply it at the
+tree and global route too. The lane's ECO script has changed since lane-11
+only in the top's steps. Release 1.0 has not been
 made. The RTL is frozen (runs/rtl-freeze.rst, with four changes since,
 each for a reason from a report or a review).
 
