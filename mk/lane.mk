@@ -12,7 +12,10 @@ LANE_WORK := $(LANE_PROJECT)/build/rop_lane
 LANE_RESULTS := $(LANE_WORK)/results/asap7/rop_lane/base
 LANE_VARS := $(LANE_WORK)/objects/asap7/rop_lane/base/vars.sh
 LANE_CORES ?= 6
-LANE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+
+# ORFS's steps run one at a time even under make -j, which would otherwise
+# start several do- goals of one call together
+LANE_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
             DESIGN_CONFIG=$(LANE_PROJECT)/flow/rop_lane/config.mk \
             WORK_HOME=$(LANE_WORK) NUM_CORES=$(LANE_CORES) \
             DONT_USE_CELLS='$(ASAP7_DONT_USE_CELLS)'

@@ -12,24 +12,34 @@ VIEWS_DIR := $(SIGNOFF_PROJECT)/build/views
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run
 SIGNOFF_ARGS ?=
+SIGNOFF_LANE_CORES ?= $(SIGNOFF_CORES)
+SIGNOFF_TOP_CORES ?= $(SIGNOFF_CORES)
 
-.PHONY: signoff signoff-lane signoff-top signoff-checks views top-abstract
+.PHONY: signoff signoff-lane signoff-top signoff-checks signoff-checks-routed signoff-checks-flat \
+        views top-abstract
 
 signoff: signoff-lane signoff-top signoff-checks
 
 signoff-lane: lane-final lane-abstract
-	$(SIGNOFF) run signoff/rop_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff/rop_lane
+	$(SIGNOFF) run signoff/rop_lane.toml -j $(SIGNOFF_LANE_CORES) $(SIGNOFF_ARGS) --out build/signoff/rop_lane
 
 signoff-top: top-final signoff-lane
-	$(SIGNOFF) run signoff/rop_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff/rop_top
+	$(SIGNOFF) run signoff/rop_top.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_ARGS) --out build/signoff/rop_top
 
-# Every own check runs, and the target fails if any of them failed
-signoff-checks: lane-final top-final
+# Every own check runs, and the target fails if any of them failed. Flat
+# timing reads the netlists and the parasitics of each corner that sign-off
+# wrote, so it waits for both levels' runs.
+signoff-checks: signoff-checks-routed signoff-checks-flat
+
+signoff-checks-routed: lane-final top-final
 	@failed=""; \
-	for check in checks check-flat-timing check-slices-instances check-idle-power; do \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	for check in checks check-slices-instances check-idle-power; do \
+	  $(MAKE) -j1 --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff-checks: failed:$$failed"; exit 1; fi
+
+signoff-checks-flat: signoff-lane signoff-top
+	$(MAKE) -j1 --no-print-directory check-flat-timing FLAT_SOURCE=signoff
 
 # Hand-off views of each level: GDS, LEF, Liberty a corner, netlist, SPEF, SDC
 views: lane-abstract top-abstract

@@ -13,6 +13,10 @@ TOP_RESULTS := $(TOP_WORK)/results/asap7/rop_top/base
 TOP_FLOW := $(TOP_PROJECT)/flow/rop_top
 TOP_CORES ?= 3
 
+# The ECO rounds and the final stage run once the lane's flow is done, so
+# they can take the lane's cores too
+TOP_LATE_CORES ?= $(TOP_CORES)
+
 # A trial in another folder (TOP_WORK=...) keeps stamps of its own
 TOP_STAMP := $(if $(filter $(TOP_PROJECT)/build/rop_top,$(TOP_WORK)),top,top_$(notdir $(TOP_WORK)))
 
@@ -38,7 +42,7 @@ TOP_LANE_FILES := $(TOP_LANE_DIR)/rop_lane.lef $(TOP_LANE_DIR)/rop_lane_slow.lib
                   $(TOP_LANE_DIR)/rop_lane_fast.lib $(TOP_LANE_DIR)/rop_lane_typical.lib
 LANE_GDS ?= $(TOP_PROJECT)/build/rop_lane/results/asap7/rop_lane/base/6_final.gds
 
-TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+TOP_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
            DESIGN_CONFIG=$(TOP_FLOW)/config.mk \
            WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_CORES) \
            DONT_USE_CELLS='$(ASAP7_DONT_USE_CELLS)' \
@@ -142,7 +146,7 @@ top_eco_rounds = set -o pipefail; cd $(FLOW_HOME) && for round in $(1); do \
 	    ECO_LANE_VIEWS=$(TOP_LANE_ROUTED) \
 	    ECO_CLOCK_SCRIPTS='$(TOP_WORK)/scripts/clock_balance.tcl $(TOP_WORK)/scripts/eco_clock.tcl' \
 	    ECO_SETUP_SCRIPT=$(TOP_WORK)/scripts/vt_swap.tcl ECO_FULL_ROUTE=1 ECO_HOLD_MARGIN=15 ECO_UPSIZE_MARGIN=12 \
-	    openroad -no_splash -exit -threads $(TOP_CORES) $(TOP_WORK)/scripts/timing_eco.tcl" 2>&1 \
+	    openroad -no_splash -exit -threads $(TOP_LATE_CORES) $(TOP_WORK)/scripts/timing_eco.tcl" 2>&1 \
 	    | tee $(TOP_LOGS)/5_4_eco_$${step}_$$output.log || exit 1; \
 	done
 top_eco_scripts = mkdir -p $(TOP_WORK)/scripts && cp $(TOP_PROJECT)/flow/common/timing_eco.tcl \
@@ -172,7 +176,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_4_repaired.odb $(call stamp,$(TOP_S
 $(eval $(call stamp_rule,$(TOP_STAMP)_final,$(TOP_FLOW)/layer_rc.tcl $(LANE_GDS)))
 $(call stamp,$(TOP_STAMP)_final): $(LANE_GDS)
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(call stamp,$(TOP_STAMP)_final)
-	$(TOP_ORFS) do-finish do-gds
+	$(TOP_ORFS) NUM_CORES=$(TOP_LATE_CORES) do-finish do-gds
 
 top-redo-%:
 	$(TOP_ORFS) do-$*

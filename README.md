@@ -141,8 +141,15 @@ complete mutant score.
 
 `build/` holds every result; a later run restarts from the stage whose
 inputs changed. The top's flow needs only the lane's clock tree and its
-views (`lane-abstract-early`), so the lane's route and the top's flow can
-run side by side, as lane-5 and top-5 did in separate make calls.
+views (`lane-abstract-early`), so the lane's route and the top's flow run
+side by side under `make -j2`. The full run is made at these thread
+counts, which fill the 15 cores of the build machine and repeat a run
+exactly:
+
+    make -j2 signoff LANE_CORES=7 TOP_CORES=8 TOP_LATE_CORES=14 SIGNOFF_LANE_CORES=3 SIGNOFF_TOP_CORES=11
+
+The top's ECO rounds and final stage take TOP_LATE_CORES, since the lane's
+flow has ended by then.
 TOP_LANE_VIEWS=placeholder builds the top on a placeholder lane instead,
 as CI does.
 
