@@ -142,9 +142,8 @@ complete mutant score.
 `build/` holds every result; a later run restarts from the stage whose
 inputs changed. The top's flow needs only the lane's clock tree and its
 views (`lane-abstract-early`), so the lane's route and the top's flow run
-side by side under `make -j2`. The full run is made at these thread
-counts, which fill the 15 cores of the build machine and repeat a run
-exactly:
+side by side under `make -j2`. The full run is made at these pinned
+thread counts, which fill the 15 cores of the build machine:
 
     make -j2 signoff LANE_CORES=7 TOP_CORES=8 TOP_LATE_CORES=14 SIGNOFF_LANE_CORES=3 SIGNOFF_TOP_CORES=11
 
