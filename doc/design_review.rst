@@ -165,8 +165,8 @@ from the project's table of runs, that showed it.
        (first split 0.7 out and 0.5 in), and each has a minimum delay for
        hold.
      - flat timing script
-     - met across both routed levels (flat-17: lane to lane +264.7 ps
-       setup at SS, +54.5 ps hold at FF)
+     - met across both routed levels (flat-18: lane to lane +254.5 ps
+       setup at SS, +54.6 ps hold at FF)
    * - D16
      - The lane bank-port budget left 30 ps for the port buffers of the top,
        and a ``BUFx2`` at SS into 10 fF alone takes about 50 ps.

@@ -182,19 +182,19 @@ full-load window of the workload run.
    * - Lane, from its M6 pins to its cell rails
      - 0.5%
      - 0.34% (2.4 mV)
-     - lane-sign-11
+     - lane-sign-12
    * - Top, from the bumps to the lane pins and the cells of the top
      - 2.5%
-     - 0.95% (6.64 mV, the worse rail)
-     - top-sign-17
+     - 0.97% (6.81 mV, the worse rail)
+     - top-sign-18
    * - Block, from the bumps to the cell rails
      - 3%
      - not measured as one figure
      -
 
 By the split, the block takes the whole 3% and leaves nothing to the chip.
-Measured, the block drops at most 0.34% + 0.95% = 1.29%, since the two
-drops add, which leaves the chip 1.71% of the 3% with the bumps on the
+Measured, the block drops at most 0.34% + 0.97% = 1.31%, since the two
+drops add, which leaves the chip 1.69% of the 3% with the bumps on the
 centres above.
 
 Clocks
@@ -229,7 +229,7 @@ count from the mean arrival at the top's registers, and the first row is
 therefore the figure that the chip balances the clocks of the neighbours
 to. Taken over every register of the block, the lanes' included, the mean
 lies 21 ps earlier at FF, and the core inputs meet hold against that
-earlier mean as well (flat-17, and Lane to top, section Input hold in flat
+earlier mean as well (flat-18, and Lane to top, section Input hold in flat
 timing).
 
 .. list-table::
@@ -242,43 +242,43 @@ timing).
      - FF
      - Run
    * - Mean register arrival, from the ``clk`` pin
-     - 660 ps
-     - 518 ps
-     - 438 ps
-     - top-sign-17
+     - 657 ps
+     - 516 ps
+     - 436 ps
+     - top-sign-18
    * - Mean register arrival, from the ``hclk`` pin
-     - 132 ps
+     - 133 ps
      - 100 ps
      - 82 ps
-     - top-sign-17
+     - top-sign-18
    * - Port registers more than 47 ps (5% of the period) from the mean
-     - none, the widest 43.3 ps over the modes and corners
+     - none, the widest 23.9 ps over the modes and corners
      -
      -
-     - top-sign-17
+     - top-sign-18
    * - Skew between the top's registers
-     - 282 ps
+     - 277 ps
      - not measured
      - not measured
-     - top-sign-17
+     - top-sign-18
    * - Top registers against lane registers, after the routed balance
-     - 19.5 ps later
+     - 18.8 ps later
      - not measured
-     - 8.4 ps later
-     - top-16, balance round
+     - 8.6 ps later
+     - top-18, balance round
    * - Clock pins over the 60 ps slew limit, which applies at TT
      - not checked
-     - none, the worst 54.7 ps
+     - none, the worst 53.9 ps
      - not checked
-     - top-sign-17
+     - top-sign-18
    * - Inside a lane, from its clock pin
      - latency 284 ps, skew 54 ps, port registers within 34.6 ps of the
        mean
      -
      -
-     - lane-sign-9
+     - lane-sign-12
 
-The lane figures are lane-sign-9's, which lane-sign-11 repeats. The
+The lane figures are lane-sign-12's, which repeat lane-sign-9's. The
 ``hclk`` tree has no other figure in the records.
 
 Crossing between clk and hclk
@@ -506,10 +506,10 @@ the RTL sees it low.
    * - Whole chain, as the scan flush traced it on the final netlists
      - 4,809 for chain 0 (with the ``hclk`` flops), 4,334 for chains 8 and
        12, 4,335 for the others
-     - checks-17
+     - checks-18
 
-All 16 chains flush through the final netlists of top-16 and lane-11
-(checks-17). The length of a load and its time at the 100 MHz shift clock
+All 16 chains flush through the final netlists of top-18 and lane-13
+(checks-18). The length of a load and its time at the 100 MHz shift clock
 have not been measured.
 
 ==============  ======  ======
@@ -526,9 +526,9 @@ and the tester keeps both resets released. ``scan_en`` selects the scan
 path in each flop and opens the clock gates. ``scan_mode`` does only one
 thing. It bypasses the reset synchronisers of the top, so that the resets
 come straight from the pins under the control of the tester, and in the
-lanes it reaches no cell. Shift has +728.5 ps of setup and +6.3 ps of
-hold across both levels (flat-17), and the top's sign-off meets both at
-every corner (top-sign-17).
+lanes it reaches no cell. Shift has +730.9 ps of setup and +6.2 ps of
+hold across both levels (flat-18), and the top's sign-off meets both at
+every corner (top-sign-18).
 
 Power consumption
 -----------------
@@ -545,22 +545,22 @@ specification allows at most 15% of full load at idle.
      - Value
      - Run
    * - Full load, block
-     - 145.62 mW (16 lanes 116.05 mW, top 29.57 mW)
-     - idle-17
+     - 146.04 mW (16 lanes 116.04 mW, top 29.99 mW)
+     - idle-18
    * - Idle, block
-     - 15.59 mW, 10.71% of full load (lanes 8.19%, top 20.60%)
-     - idle-17
+     - 16.08 mW, 11.01% of full load (lanes 8.19%, top 21.93%)
+     - idle-18
    * - Full load, one lane, sign-off at TT
      - 7.03 mW
-     - lane-sign-11
+     - lane-sign-12
    * - Full load, figure of the top sign-off
-     - 142.00 mW
-     - top-sign-17
+     - 142.42 mW
+     - top-sign-18
 
-idle-17 ran on the final netlists of top-16 and lane-11 with the flow's
-SPEF, at the typical corner, with every one of 2,009,450 pins annotated.
+idle-18 ran on the final netlists of top-18 and lane-13 with the flow's
+SPEF, at the typical corner, with every one of 2,013,408 pins annotated.
 Leakage alone, peak current and power at SS or FF have not been measured.
-The top's idle share is about a fifth, and its 14,801 hold delay cells are
+The top's idle share is about a fifth, and its 16,822 hold delay cells are
 a likely part of that, which has not been measured.
 
 Hand-off views
@@ -627,8 +627,8 @@ To build the views, run ``make views`` on a machine with the project's flow
 tools. It depends on the final stage of each level, so it first brings
 both levels up to date from the stage whose inputs changed, and then
 empties ``build/views`` and copies the files in. From an empty build folder
-that is the whole flow of both levels, whose detailed routes alone took
-2 h 17 min (lane-2) and 2 h 7 min (top-5).
+that is the whole flow of both levels, which took 4 h 6 min with both
+levels' sign-off on this machine (lane-13 and top-18).
 
 ``make views-check`` then reads every view back once in the tool that
 would use it: each level's LEF and each corner's Liberty in OpenROAD, with
@@ -636,21 +636,20 @@ a wrapper around the block and the functional SDC, the final netlist
 linked with its SPEF and the shift SDC, and the GDS in KLayout. It never
 starts a build.
 
-``make views`` ran on top-16's final database and lane-11's, and every
-view read back (views-17). The top's LEF is 639.576 by 319.788 um with
+``make views`` ran on top-18's final database and lane-13's, and every
+view read back (views-18). The top's LEF is 639.576 by 319.788 um with
 5,892 pins and 13 obstructions, each corner's Liberty holds 8,712 arc
-sets, and the netlist links 64,017 instances. Read back against the
-functional SDC at the block's ports, the worst slack is +83.0 ps setup and
-+81.9 ps hold at SS, and +242.8 ps setup and +38.5 ps hold at FF.
+sets, and the netlist links 65,996 instances. Read back against the
+functional SDC at the block's ports, the worst slack is +94.2 ps setup and
++82.5 ps hold at SS, and +243.8 ps setup and +38.8 ps hold at FF.
 
 Open items
 ----------
 
-Each level passes every check of sign-off on its own: the top with 29
-checks (top-sign-17) and the lane with 28 (lane-sign-11), and every own
-check passes on the final netlists (checks-17, flat-17, idle-17). The
-block is not yet signed off, since one ``make signoff`` from an empty build
-folder has not been run, and release 1.0 has not been made.
+The block is signed off. One ``make signoff`` from an empty build folder
+gave SIGNOFF PASS at both levels, the top with 29 checks (top-sign-18) and
+the lane with 27 (lane-sign-12), and every own check passed on the final
+netlists (checks-18, flat-18, idle-18). Release 1.0 has not been made.
 
 .. list-table::
    :header-rows: 1
@@ -659,12 +658,6 @@ folder has not been run, and release 1.0 has not been made.
    * - Item
      - Figure and cause
      - Run
-   * - Build from an empty folder
-     - top-16 and lane-11 ran from ``make`` in one session, with stages
-       held by ``make -o`` while scripts that they didn't read changed.
-       One ``make signoff`` from an empty build folder has still to show
-       the same results.
-     - top-16, lane-11
    * - Figures not measured
      - The skew of the top's registers at TT and FF, the ``hclk`` tree
        beyond its mean arrival, and the length of a load at the shift clock.

@@ -199,3 +199,48 @@ about 4 h 15 min on this machine. The lane's own flow from an empty folder, whic
 not run, adds its placement, tree and first route (lane-8: 2 h 37 min of
 detailed route at 10 threads) ahead of the top's balance round, which
 reads the routed lane's views.
+
+lane-13 and top-18: make signoff from an empty build folder
+-----------------------------------------------------------
+
+One ``make -j2 signoff`` (LANE_CORES=7, TOP_CORES=8, TOP_LATE_CORES=14,
+SIGNOFF_LANE_CORES=3, SIGNOFF_TOP_CORES=11, SIGNOFF_ARGS=--record) ran in a
+fresh clone of commit c254ec3 with an empty build folder. It exited 0 after
+4 h 5 min 51 s (``/usr/bin/time``: 10:37:50 to 14:43:41), with a peak of
+27.9 GB for one process. Times from the flow's logs and the log files'
+dates:
+
+============================  ==========================  ==========================
+Stage                         lane-13 (7 threads)         top-18 (8 threads, 14
+                                                          from the ECO rounds on)
+============================  ==========================  ==========================
+Synthesis                     1 min                       1 min 8 s
+Floorplan                     34 s                        51 s
+Placement with repair         2 min 13 s                  3 min 55 s
+Clock tree with repair        45 s                        7 min 41 s
+Early views                   34 s                        -
+Global route with repair      2 min 39 s                  30 min 4 s
+Detailed route                1 h 3 min 21 s (8,866,      54 min 33 s (19,094,
+                              1,376, 1,158, 63, 8, 4, 4,  2,935, 1,882, 61, 5, 1,
+                              0)                          1, 0)
+Threshold-voltage ECO         36 s                        -
+Timing ECO                    28 min 39 s (route 584,     balance round 40 min 16 s;
+                              532, 532, 0)                repair round 43 min 57 s;
+                                                          swap round 1 min 49 s
+Final and views               2 min 3 s                   final 6 min 10 s
+Sign-off                      20 min at -j 3              39 min 32 s at -j 11
+                              (lane-sign-12)              (top-sign-18)
+Own checks                    beside the top's sign-off   flat timing 10 min 31 s
+                                                          after it
+============================  ==========================  ==========================
+
+The lane's flow, views and sign-off ended at 12:39, before the top's
+balance round needed the routed lane's views (12:21 was the end of the
+top's route, and the round read the lane's views written at 12:19). The
+top's rounds then had 14 threads to themselves. The lane repeated lane-9
+exactly: its final netlist, LEF and Liberty views equal lane-9's byte for
+byte, and its GDS differs only in the dates of its library and structure
+headers (compared record by record). Its ECO route passed through 584, 532
+and 532 violations to 0, as lane-9's did, so lane-12's first pass of 584
+was no departure from lane-9 either. The earlier record of lane-12 was
+wrong on that point.

@@ -7,38 +7,34 @@ quad), then resolves every tile to RGBA8 pixels for the write-back
 compressor. It is built on ASAP7 for 1.06 GHz as sixteen hardened lanes
 (`rop_lane`) inside a control top (`rop_top`).
 
-![Cells of the routed top (top-16): lanes light blue, logic grey, registers blue, pins orange](doc/images/top16_cells.png)
+![Cells of the routed top (top-18): lanes light blue, logic grey, registers blue, pins orange](doc/images/top18_cells.png)
 
-The cells of top-16's final database (make top-pictures): two rows of eight
+The cells of top-18's final database (make top-pictures): two rows of eight
 lanes and the control stripe between them. doc/images/top5_routed.png shows
 an earlier top's wiring from its GDS, doc/images/lane9_routed.png one routed
 lane (M2 to M6) and doc/images/lane9_cells.png its cells, with the resolve
-slice registers in red. doc/images/top16_congestion_grt.png is top-16's
-global-route congestion. Its worst grid cell reads 189%, in the channel
-between the two west lanes of the south row.
+slice registers in red. lane-13, the lane of the signed-off run, has the
+same layout as lane-9, and its picture of cells (scripts/layout_boxes.py and
+scripts/layout_picture.py) equals lane9_cells.png byte for byte. doc/images/top18_congestion_grt.png is top-18's
+global-route congestion. Its worst grid cell reads 183%, in the channel
+between the two west lanes of the south row, and global routing had no
+overflow.
 
 ## Targets and results
 
-Each level gives SIGNOFF PASS on its own. The top, top-16, was built from
-synthesis on the current RTL and gives SIGNOFF PASS with 29 checks
-(top-sign-17, recorded in runs/signoff.csv). The lane, lane-11, gives
-SIGNOFF PASS with 28 checks (lane-sign-11). Every own check passes on the
-final netlists of both: flat timing in all four sessions (flat-17), the
+The block is signed off. One `make -j2 signoff` from an empty build
+folder, in a fresh clone of commit c254ec3, built both levels from the
+RTL to GDS with every ECO round, gave SIGNOFF PASS at both levels and
+passed every own check, in 4 h 6 min on this machine (runs/signoff-run.rst, and
+runs/wall-times.rst, section lane-13 and top-18). The top, top-18, gives SIGNOFF PASS with 29
+checks (top-sign-18) and the lane, lane-13, with 27 (lane-sign-12). Both
+runs renewed runs/signoff.csv. The own checks ran inside the same make
+on the final netlists: flat timing in all four sessions (flat-18), the
 reset and scan checks, Vt mix, utilization, channels and slice placement
-(checks-17) and idle power (idle-17). The two 'tool:' rows of
-signoff/pending, on the mutants check's empty black-box file, stay open
-and failed nothing in either run.
-
-The block is not yet signed off by the definition of the project: one
-`make signoff` from an empty build folder has not been run. top-16 and
-lane-11 were built from `make` in one session, the top from synthesis and
-the lane from its routed database through its ECO, final stage and views,
-with stages held by `make -o` once they had run (runs/wall-times.rst,
-section top-16). The top's SDC changed after its synthesis, so its stage
-databases carry the constraints from before the core inputs' hold margin,
-which only the ECO rounds applied, and a clean build will apply it at the
-tree and global route too. The lane's ECO script has changed since lane-11
-only in the top's steps. Release 1.0 has not been
+(checks-18) and idle power (idle-18). The two 'tool:' rows of
+signoff/pending, on the mutants check's empty black-box file, stay open.
+Nothing failed under them in either run, and the command still writes the
+empty file, so the fault can still be reached. Release 1.0 has not been
 made. The RTL is frozen (runs/rtl-freeze.rst, with four changes since,
 each for a reason from a report or a review).
 
@@ -55,56 +51,54 @@ counts their budgets from a mean 21 ps earlier, runs/lane-to-top.rst), and
 routes every net again from its guides. The swap round then takes the
 last setup and slew misses to SLVT in place and routes nothing.
 
-On this machine the top took 3 h 26 min from its first synthesis step to
-its GDS, and its sign-off 41 minutes at -j 11 (runs/wall-times.rst).
+In the signed-off run the top took 3 h 5 min from its first synthesis
+step to its GDS, and its sign-off 40 minutes at -j 11 (runs/wall-times.rst).
 The table gives the specification's targets against what has been
 measured, with the run that measured it (runs/runs.rst describes each run).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sample throughput | at least 16 pixels per cycle | 16.0 | lane-sign-11, top-sign-17 |
-| Resolve throughput | at least 16 pixels per cycle | 16.0 | lane-sign-11, top-sign-17 |
-| Resolve latency | at most 10 cycles | 7 | lane-sign-11, top-sign-17 |
-| Bench runs against the model | every run passes | lane 11 of 11 items, 16 of 16 gate-level runs; top 13 of 13 items, 18 of 18 gate-level runs | lane-sign-11, top-sign-17 |
-| Mutants caught | 26 of 30, and 14 of 20 in control | top 27 of 30 and 19 of 20; lane 28 of 30 and 20 of 20; no survivor of mutants-3 could change a port of the top (runs/mutants-3.rst) | top-sign-17, lane-sign-11 |
-| Coverage | 90% of lines and branches | top 100% of lines and branches, lane 100% of both | top-sign-17, lane-sign-11 |
-| Lane timing, 0.943 ns | setup and hold slack at least 0 at sign-off, every corner | setup +4.1 ps at SS (TT +80.7 ps, FF +122.0 ps), hold +6.8 ps at FF (SS +29.7 ps, TT +16.9 ps) | lane-sign-9, lane-sign-11 |
-| Lane clock | port registers near the mean arrival | latency 284 ps at SS, skew 54 ps, port registers within 34.6 ps, clock slew 45.5 ps; sign-off's clocks check passes | lane-sign-9 |
-| Lane slew | at most 320 ps | 0 pins over at every corner, worst 279.5 ps at SS | lane-sign-9 |
-| Top timing, 0.943 ns | setup and hold slack at least 0 at sign-off, every corner | setup +11.0 ps at SS, +143.3 ps at TT, +203.8 ps at FF; hold +7.6 ps at SS, +10.7 ps at TT, +6.3 ps at FF; shift mode setup at least +728.5 ps, hold the same | top-sign-17 |
-| Top slew | at most 320 ps | 0 pins over at every corner | top-sign-17 |
-| Top clock | port registers within 47 ps (5% of the period) of the mean arrival; clock-pin slew at most 60 ps at TT | port registers within 43.3 ps; clock pins at most 54.7 ps at TT; mean register arrival 660 ps at SS, 518 ps at TT, 438 ps at FF; skew 282 ps | top-sign-17 |
-| Routing and GDS | clean | lane 0 detailed-route violations, drc, lvs and routing pass; top 0 violations after each route, drc (410 windows), lvs and routing pass | lane-sign-11, top-16, top-sign-17 |
-| Lane cells | 28,918 planned (the first synthesis, doc/plan.rst), 42,000 locked | 28,918 at synthesis; 33,074 placed and routed, of which 3,272 are hold delay cells (instances named hold*, counted on lane-9's final database, which lane-11 repeats) | lane-sign-11, lane-9 |
-| Top cells, own | 38,991 planned (the first synthesis, doc/plan.rst), 36,000 locked with the netlist allowed 1.5 times | 38,839 at synthesis; 64,001 placed and routed, of which 14,801 are hold delay cells (instances named hold*) and 309 clock balance buffers, counted on top-16's final netlist; sign-off's size check passes | top-sign-17, top-16 |
-| Lane utilization | 58% | 57.04% routed | checks-17 |
-| Channels between lanes | at most 12 um | 6.048 um | checks-17 |
-| SLVT share | at most 25% at each level | lane 6.35% routed; top 4.89% routed | checks-17 |
-| Scan chains | 4 a lane, 16 at the top, all flushed | lane 4 routed (933 to 934 flops each); top 16 on the routed top with the routed lanes (4,809, 4,335 and 4,334 flops) | checks-17 |
-| No unknown control output after reset | none | lane 0 of 3 on the routed netlist; top 0 of 53 (RTL) | checks-17 |
-| Bit-slice placement | within 2 um of slot after routing | 488 of 488 registers at 0.000 um in every one of the 16 lane instances | checks-17 |
-| Static IR drop | 0.5% lane, 2.5% top | lane 0.34% (2.4 mV); top 0.95% (6.64 mV) | lane-sign-11, top-sign-17 |
-| Lane power, full-load window | none | 7.03 mW at TT | lane-sign-9 |
-| Idle power | at most 15% of full load | 10.71% (15.59 of 145.62 mW; lanes 8.19% of 116.05 mW, top 20.60% of 29.57 mW) on top-16's and lane-11's final netlists with the flow's SPEF, every pin annotated | idle-17 |
-| Flat timing across both levels | met | met in all four sessions: func setup +11.6 ps at SS, hold +6.3 ps at FF in both modes; lane to top +44.4 ps setup and +23.5 ps hold, top to lane +28.1 ps and +36.2 ps | flat-17 |
+| Sample throughput | at least 16 pixels per cycle | 16.0 | lane-sign-12, top-sign-18 |
+| Resolve throughput | at least 16 pixels per cycle | 16.0 | lane-sign-12, top-sign-18 |
+| Resolve latency | at most 10 cycles | 7 | lane-sign-12, top-sign-18 |
+| Bench runs against the model | every run passes | lane 11 of 11 items, 16 of 16 gate-level runs; top 13 of 13 items, 18 of 18 gate-level runs | lane-sign-12, top-sign-18 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | top 27 of 30 and 19 of 20; lane 28 of 30 and 20 of 20; no survivor of mutants-3 could change a port of the top (runs/mutants-3.rst) | top-sign-18, lane-sign-12 |
+| Coverage | 90% of lines and branches | top 100% of lines and branches, lane 100% of both | top-sign-18, lane-sign-12 |
+| Lane timing, 0.943 ns | setup and hold slack at least 0 at sign-off, every corner | setup +4.1 ps at SS (TT +80.7 ps, FF +122.0 ps), hold +6.8 ps at FF (SS +29.7 ps, TT +16.9 ps) | lane-sign-12 |
+| Lane clock | port registers near the mean arrival | latency 284 ps at SS, skew 54 ps, port registers within 34.6 ps, clock slew 45.5 ps; sign-off's clocks check passes | lane-sign-12 |
+| Lane slew | at most 320 ps | 0 pins over at every corner, worst 279.5 ps at SS | lane-sign-12 |
+| Top timing, 0.943 ns | setup and hold slack at least 0 at sign-off, every corner | setup +16.5 ps at SS, +151.7 ps at TT, +202.6 ps at FF; hold +8.2 ps at SS, +10.6 ps at TT, +6.2 ps at FF; shift mode setup at least +730.9 ps, hold the same | top-sign-18 |
+| Top slew | at most 320 ps | 0 pins over at every corner, worst 304.8 ps at SS | top-sign-18 |
+| Top clock | port registers within 47 ps (5% of the period) of the mean arrival; clock-pin slew at most 60 ps at TT | port registers within 23.9 ps; clock pins at most 53.9 ps at TT; mean register arrival 657 ps at SS, 516 ps at TT, 436 ps at FF; skew 277 ps | top-sign-18 |
+| Routing and GDS | clean | lane 0 detailed-route violations, drc, lvs and routing pass; top 0 violations after each route, drc (410 windows), lvs and routing pass | lane-sign-12, top-18, top-sign-18 |
+| Lane cells | 28,918 planned (the first synthesis, doc/plan.rst), 42,000 locked | 28,918 at synthesis; 33,074 placed and routed, of which 3,272 are hold delay cells (instances named hold*, counted on lane-9's final database, which lane-13 repeats byte for byte) | lane-sign-12, lane-9 |
+| Top cells, own | 38,991 planned (the first synthesis, doc/plan.rst), 36,000 locked with the netlist allowed 1.5 times | 38,839 at synthesis; 65,980 placed and routed, of which 16,822 are hold delay cells (instances named hold*) and 292 clock balance buffers, counted on top-18's final netlist; sign-off's size check passes | top-sign-18, top-18 |
+| Lane utilization | 58% | 57.04% routed | checks-18 |
+| Channels between lanes | at most 12 um | 6.048 um | checks-18 |
+| SLVT share | at most 25% at each level | lane 6.35% routed; top 5.06% routed | checks-18 |
+| Scan chains | 4 a lane, 16 at the top, all flushed | lane 4 routed (933 to 934 flops each); top 16 on the routed top with the routed lanes (4,809, 4,335 and 4,334 flops) | checks-18 |
+| No unknown control output after reset | none | lane 0 of 3 on the routed netlist; top 0 of 53 (RTL) | checks-18 |
+| Bit-slice placement | within 2 um of slot after routing | 488 of 488 registers at 0.000 um in every one of the 16 lane instances | checks-18 |
+| Static IR drop | 0.5% lane, 2.5% top | lane 0.34% (2.4 mV); top 0.97% (6.81 mV) | lane-sign-12, top-sign-18 |
+| Lane power, full-load window | none | 7.03 mW at TT | lane-sign-12 |
+| Idle power | at most 15% of full load | 11.01% (16.08 of 146.04 mW; lanes 8.19% of 116.04 mW, top 21.93% of 29.99 mW) on top-18's and lane-13's final netlists with the flow's SPEF, every pin annotated | idle-18 |
+| Flat timing across both levels | met | met in all four sessions: func setup +6.9 ps at SS, hold +6.2 ps at FF in both modes; lane to top +42.6 ps setup and +27.1 ps hold, top to lane +6.9 ps and +37.5 ps | flat-18 |
 
-What is open: one `make signoff` from an empty build folder, whose result
-would make the block signed off, and release 1.0. The top is built on the
-lane's clock-tree views and signed off with the routed lane's
-(runs/top-rebuild.rst). lane-11 ran the lane's ECO on the script of
-commit bb2030c, and its libraries, LEF and netlist equal lane-9's byte for
-byte. The script has changed since in the top's steps alone (the swap
-round and the repair round's swap call), which the lane's round doesn't
-reach, so its stamp sends the lane's ECO round again on the next `make`.
-A rerun of it (lane-12) made the same 5 changes but its route's first pass
-left 584 violations where lane-11's left none at the same thread count,
-whereas lane-10 had repeated lane-9 byte for byte. The cause has not been
-traced. lane-12 was stopped, and the build folder keeps lane-11's
-results, which the top's sign-off read.
-flow/common/vt_swap.tcl still repeats the swap procedures of the lane's
-threshold-voltage ECO script, which is to source it once the lane is built
-again. `make views` ran on top-16 and lane-11, and every view read back
-(views-17).
+What is open: release 1.0, which has to run `make signoff` again from a
+fresh clone of the release commit and then `signoff run --release` on each
+level. The top is built on the lane's clock-tree views and signed off with
+the routed lane's (runs/top-rebuild.rst). The lane is deterministic at a
+pinned thread count: lane-13 repeated lane-9's netlist, LEF and Liberty
+byte for byte, and its ECO route passed through the same 584, 532 and 532
+violations to 0, so lane-12's first pass of 584 was no departure either.
+The top's hold delay cells rose from 14,801 (top-16) to 16,822 (top-18),
+since the core inputs' hold margin now applies from global route on, and
+their share of the top's idle power (21.93%, idle-18) is not measured
+apart. flow/common/vt_swap.tcl still repeats the swap procedures of the
+lane's threshold-voltage ECO script. The lane's views read setup -7.5 ps
+at SS in views-check's port wrapper, against the functional SDC with the
+wrapper's drivers, and that has not been traced. `make views` ran on
+top-18 and lane-13, and every view read back (views-18).
 
 ## Tools
 
