@@ -15,8 +15,8 @@ an earlier top's wiring from its GDS, doc/images/lane9_routed.png one routed
 lane (M2 to M6) and doc/images/lane9_cells.png its cells, with the resolve
 slice registers in red. lane-13, the lane of the signed-off run, has the
 same layout as lane-9, and its picture of cells (scripts/layout_boxes.py and
-scripts/layout_picture.py) equals lane9_cells.png byte for byte. doc/images/top18_congestion_grt.png is top-18's
-global-route congestion. Its worst grid cell reads 183%, in the channel
+scripts/layout_picture.py) equals lane9_cells.png byte for byte.
+doc/images/top18_congestion_grt.png is top-18's global-route congestion. Its worst grid cell reads 183%, in the channel
 between the two west lanes of the south row, and global routing had no
 overflow.
 
@@ -25,9 +25,10 @@ overflow.
 The block is signed off. One `make -j2 signoff` from an empty build
 folder, in a fresh clone of commit c254ec3, built both levels from the
 RTL to GDS with every ECO round, gave SIGNOFF PASS at both levels and
-passed every own check, in 4 h 6 min on this machine (runs/signoff-run.rst, and
-runs/wall-times.rst, section lane-13 and top-18). The top, top-18, gives SIGNOFF PASS with 29
-checks (top-sign-18) and the lane, lane-13, with 27 (lane-sign-12). Both
+passed every own check, in 4 h 6 min on this machine
+(runs/signoff-run.rst, and runs/wall-times.rst, section lane-13 and
+top-18). The top, top-18, gives SIGNOFF PASS with 29 checks (top-sign-18)
+and the lane, lane-13, with 27 (lane-sign-12). Both
 runs renewed runs/signoff.csv. The own checks ran inside the same make
 on the final netlists: flat timing in all four sessions (flat-18), the
 reset and scan checks, Vt mix, utilization, channels and slice placement
@@ -51,7 +52,7 @@ counts their budgets from a mean 21 ps earlier, runs/lane-to-top.rst), and
 routes every net again from its guides. The swap round then takes the
 last setup and slew misses to SLVT in place and routes nothing.
 
-In the signed-off run the top took 3 h 5 min from its first synthesis
+In the signed-off run the top took 3 h 11 min from its first synthesis
 step to its GDS, and its sign-off 40 minutes at -j 11 (runs/wall-times.rst).
 The table gives the specification's targets against what has been
 measured, with the run that measured it (runs/runs.rst describes each run).
