@@ -12,16 +12,13 @@ render backend, and takes each from the hand-off views described below.
 Ports, formats and registers are given in the Interface, and the reasoning
 behind the floorplan, the clocking and the budgets in the plan.
 
-The block is not yet signed off. The lane is: lane-9, built from an empty
-build folder on the current flow, gave SIGNOFF PASS (lane-sign-9). The last
-complete sign-off run of the top (top-sign-5d) ended SIGNOFF FAIL, and the
-top of the current flow (top-13) has been routed but not yet signed off.
-The lane figures below are from lane-5 and lane-sign-5 unless a line names
-lane-9; lane-sign-9 measured setup +4.1 ps at SS, hold +6.8 ps at FF, a
-lane clock latency of 284 ps at SS with 54 ps of skew, and 7.03 mW over the
-full-load window at TT. Each figure below names the run that measured it,
-and the runs table (Runs) describes the runs. Figures that no run has measured are marked as
-not measured.
+The block is signed off. One ``make signoff`` from an empty build folder
+built lane-13 and top-18 and gave SIGNOFF PASS at both levels
+(lane-sign-12 and top-sign-18), with every own check passing on the final
+netlists. lane-13 repeats lane-9's layout byte for byte, so figures of
+lane-9 stand for it. Each figure below names the run
+that measured it, and the runs table (Runs) describes the runs. Figures
+that no run has measured are marked as not measured.
 
 Outline
 -------
@@ -502,7 +499,7 @@ the RTL sees it low.
      - by design
    * - The four chains of lane i
      - 933, 934, 934 and 934, 3,735 in all
-     - lane-2, repeated by lane-5
+     - checks-18
    * - Whole chain, as the scan flush traced it on the final netlists
      - 4,809 for chain 0 (with the ``hclk`` flops), 4,334 for chains 8 and
        12, 4,335 for the others
