@@ -69,3 +69,21 @@ delay cells rose from 14,801 to 16,822.
 Not run in this make: ``make views`` and ``make views-check``, which ran
 on its build folder afterwards (views-18), and the layout pictures
 (``make top-pictures``). ``signoff run --release`` has not been run.
+
+Release bars, as a trial
+------------------------
+
+``signoff run --release`` then ran on the same build folder at commit
+7d21ef1, whose flow, constraints, RTL and benches equal c254ec3's (only
+documents, run records and the reason text of signoff/pending differ),
+with ``--out build/signoff_release_trial/NAME``. Both passed, and the
+record check compared every figure with runs/signoff.csv::
+
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS rop_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rop_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+This is no release. Its build was made from c254ec3, not from a fresh
+clone of a release commit, and the top's run read the lane's verdict from
+the recorded run's folder. It shows only that the release bars and the
+record pass on this design.
