@@ -12,11 +12,18 @@ render backend, and takes each from the hand-off views described below.
 Ports, formats and registers are given in the Interface, and the reasoning
 behind the floorplan, the clocking and the budgets in the plan.
 
-The block is signed off. One ``make signoff`` from an empty build folder
-built lane-13 and top-18 and gave SIGNOFF PASS at both levels
-(lane-sign-12 and top-sign-18), with every own check passing on the final
-netlists. lane-13 repeats lane-9's layout byte for byte, so figures of
-lane-9 stand for it. Each figure below names the run
+The block is signed off, and release 1.0 is commit c4b2b45, tagged
+``v1.0``. One ``make signoff`` from an empty build folder built lane-13
+and top-18 and gave SIGNOFF PASS at both levels (lane-sign-12 and
+top-sign-18), with every own check passing on the final netlists. The
+release run repeated that make on commit c4b2b45 with the release bars,
+in a fresh clone with an empty build folder: it built lane-14 and top-19,
+gave SIGNOFF PASS at both levels (lane-sign-13 and top-sign-19) with every
+figure of the signed-off run again, and passed every own check (checks-19,
+flat-19, idle-19) with the same figures (Release 1.0). Figures of the
+signed-off runs below therefore stand for the release. lane-13 repeats
+lane-9's layout byte for byte, so figures of lane-9 stand for it as well.
+Each figure below names the run
 that measured it, and the runs table (Runs) describes the runs. Figures
 that no run has measured are marked as not measured.
 
@@ -625,7 +632,8 @@ tools. It depends on the final stage of each level, so it first brings
 both levels up to date from the stage whose inputs changed, and then
 empties ``build/views`` and copies the files in. From an empty build folder
 that is the whole flow of both levels, which took 4 h 6 min with both
-levels' sign-off on this machine (lane-13 and top-18).
+levels' sign-off on this machine (lane-13 and top-18), and 4 h 58 min in
+the release run (lane-14 and top-19, Release 1.0).
 
 ``make views-check`` then reads every view back once in the tool that
 would use it: each level's LEF and each corner's Liberty in OpenROAD, with
@@ -634,19 +642,30 @@ linked with its SPEF and the shift SDC, and the GDS in KLayout. It never
 starts a build.
 
 ``make views`` ran on top-18's final database and lane-13's, and every
-view read back (views-18). The top's LEF is 639.576 by 319.788 um with
+view read back (views-18); on the release's top-19 and lane-14 it gave
+the same figures (views-19). The top's LEF is 639.576 by 319.788 um with
 5,892 pins and 13 obstructions, each corner's Liberty holds 8,712 arc
 sets, and the netlist links 65,996 instances. Read back against the
 functional SDC at the block's ports, the worst slack is +94.2 ps setup and
 +82.5 ps hold at SS, and +243.8 ps setup and +38.8 ps hold at FF.
 
+The lane's views read -7.5 ps setup at SS in the same wrapper, to
+``cxw_out[1]``, where the lane's sign-off meets the path at +4.1 ps. The
+wrapper counts the output budget from the clock pin, and the lane's
+Liberty view times every clock-to-output arc later than the routed
+netlist does, by up to 28.6 ps at the latest arrival and 48.9 ps at the
+earliest at SS (The lane's timing views against its netlist). For hold
+at the bank ports, which come straight from the lanes, time the block on
+its netlist and SPEF rather than on the top's Liberty views.
+
 Open items
 ----------
 
-The block is signed off. One ``make signoff`` from an empty build folder
-gave SIGNOFF PASS at both levels, the top with 29 checks (top-sign-18) and
-the lane with 27 (lane-sign-12), and every own check passed on the final
-netlists (checks-18, flat-18, idle-18). Release 1.0 has not been made.
+The block is signed off. Release 1.0 (commit c4b2b45, tag ``v1.0``) ran
+``make signoff`` from an empty build folder in a fresh clone with the
+release bars and gave SIGNOFF PASS at both levels, the top with 30 checks
+(top-sign-19) and the lane with 28 (lane-sign-13), and every own check
+passed on the final netlists (checks-19, flat-19, idle-19).
 
 .. list-table::
    :header-rows: 1
@@ -655,9 +674,21 @@ netlists (checks-18, flat-18, idle-18). Release 1.0 has not been made.
    * - Item
      - Figure and cause
      - Run
+   * - Late arcs in the lane's Liberty views
+     - Every clock-to-output arc of the lane's views is later than the
+       routed netlist's: 8.9 to 28.6 ps at the latest arrival and 27.5 to
+       48.9 ps at the earliest at SS, 3.9 to 12.7 ps and 14.7 to 26.2 ps
+       at FF. Hold is read with that much more margin wherever the lanes
+       are timed on these views: in the top's sign-off and in the top's
+       Liberty views, whose bank ports come straight from the lanes. Time
+       hold at the bank ports on the netlist and SPEF. Flat timing meets
+       hold from lane to top at +27.1 ps. The cause inside the view writer
+       was not found.
+     - view-trace, flat-19
    * - Figures not measured
      - The skew of the top's registers at TT and FF, the ``hclk`` tree
-       beyond its mean arrival, and the length of a load at the shift clock.
+       beyond its mean arrival, the length of a load at the shift clock,
+       and the top's own Liberty arcs against its netlist.
      -
 
 The mutants check of sign-off also has an open fault of the installed

@@ -244,3 +244,18 @@ headers (compared record by record). Its ECO route passed through 584, 532
 and 532 violations to 0, as lane-9's did, so lane-12's first pass of 584
 was no departure from lane-9 either. The earlier record of lane-12 was
 wrong on that point.
+
+lane-14 and top-19: release 1.0
+-------------------------------
+
+The release run (runs/release-1.0.rst) repeated the make above on commit
+c4b2b45 with ``SIGNOFF_ARGS=--release``, in a fresh clone with an empty
+build folder, at the same thread counts. It exited 0 after 4 h 58 min 8 s
+(17:35:19 to 22:33:27), with a peak of 28.2 GB for one process. Its stage
+times are in that record, section Stage times. Against lane-13 and top-18
+the top's global route took 40 min 46 s (30 min 4 s), its detailed route
+1 h 8 min 30 s (54 min 33 s), its balance and repair rounds 46 min 46 s
+and 56 min 14 s (40 min 16 s and 43 min 57 s) and its sign-off 48 min 4 s
+(39 min 32 s), on a new machine of the same kind; the cause was not
+measured. ``make views`` took 2 min 6 s and ``make views-check`` 1 min 42 s
+on the same build.

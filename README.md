@@ -10,34 +10,38 @@ compressor. It is built on ASAP7 for 1.06 GHz as sixteen hardened lanes
 ![Cells of the routed top (top-18): lanes light blue, logic grey, registers blue, pins orange](doc/images/top18_cells.png)
 
 The cells of top-18's final database (make top-pictures): two rows of eight
-lanes and the control stripe between them. doc/images/top5_routed.png shows
+lanes and the control stripe between them. The release run's top, top-19,
+draws this picture and the congestion picture below byte for byte. doc/images/top5_routed.png shows
 an earlier top's wiring from its GDS, doc/images/lane9_routed.png one routed
 lane (M2 to M6) and doc/images/lane9_cells.png its cells, with the resolve
-slice registers in red. lane-13, the lane of the signed-off run, has the
-same layout as lane-9, and its picture of cells (scripts/layout_boxes.py and
-scripts/layout_picture.py) equals lane9_cells.png byte for byte.
+slice registers in red. lane-13 and lane-14, the lanes of the signed-off
+and the release run, have the same layout as lane-9: their pictures of
+cells (scripts/layout_boxes.py and scripts/layout_picture.py) equal
+lane9_cells.png byte for byte.
 doc/images/top18_congestion_grt.png is top-18's global-route congestion. Its worst grid cell reads 183%, in the channel
 between the two west lanes of the south row, and global routing had no
 overflow.
 
 ## Targets and results
 
-The block is signed off. One `make -j2 signoff` from an empty build
-folder, in a fresh clone of commit c254ec3, built both levels from the
-RTL to GDS with every ECO round, gave SIGNOFF PASS at both levels and
-passed every own check, in 4 h 6 min on this machine
-(runs/signoff-run.rst, and runs/wall-times.rst, section lane-13 and
-top-18). The top, top-18, gives SIGNOFF PASS with 29 checks (top-sign-18)
-and the lane, lane-13, with 27 (lane-sign-12). Both
-runs renewed runs/signoff.csv. The own checks ran inside the same make
-on the final netlists: flat timing in all four sessions (flat-18), the
+Release 1.0 is commit c4b2b45, tagged `v1.0`, and it is signed off. One
+`make -j2 signoff` with `SIGNOFF_ARGS=--release`, from an empty build
+folder in a fresh clone of c4b2b45, built both levels from the RTL to GDS
+with every ECO round, gave SIGNOFF PASS under the release bars at both
+levels and passed every own check, in 4 h 58 min on this machine
+(runs/release-1.0.rst). The top, top-19, passes 30 checks (top-sign-19)
+and the lane, lane-14, 28 (lane-sign-13); each run's record check found
+every figure of runs/signoff.csv again, which the signed-off run of commit
+c254ec3 wrote (runs/signoff-run.rst). The own checks ran inside the same
+make on the final netlists: flat timing in all four sessions (flat-19), the
 reset and scan checks, Vt mix, utilization, channels and slice placement
-(checks-18) and idle power (idle-18). The two 'tool:' rows of
-signoff/pending, on the mutants check's empty black-box file, stay open.
-Nothing failed under them in either run, and the command still writes the
-empty file, so the fault can still be reached. Release 1.0 has not been
-made. The RTL is frozen (runs/rtl-freeze.rst, with four changes since,
-each for a reason from a report or a review).
+(checks-19) and idle power (idle-19). `make views` and `make views-check`
+then built and read back every hand-off view (views-19). The two 'tool:'
+rows of signoff/pending, on the mutants check's empty black-box file, stay
+open. Nothing failed under them, and the command still writes the empty
+file, so the fault can still be reached. The RTL is frozen
+(runs/rtl-freeze.rst, with four changes since, each for a reason from a
+report or a review).
 
 The top's flow balances its clock leaves at the tree and again once routed
 (runs/top-clock-balance.rst), starts each top scan chain on a head register
@@ -52,54 +56,62 @@ counts their budgets from a mean 21 ps earlier, runs/lane-to-top.rst), and
 routes every net again from its guides. The swap round then takes the
 last setup and slew misses to SLVT in place and routes nothing.
 
-In the signed-off run the top took 3 h 11 min from its first synthesis
-step to its GDS, and its sign-off 40 minutes at -j 11 (runs/wall-times.rst).
+In the release run the top took 3 h 56 min from its first synthesis
+step to its GDS, and its sign-off 48 min at -j 11 (runs/release-1.0.rst).
 The table gives the specification's targets against what has been
 measured, with the run that measured it (runs/runs.rst describes each run).
+Every run in the table is the release run's, of commit c4b2b45, but for
+mutants-3 and the first synthesis that the plan quotes.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sample throughput | at least 16 pixels per cycle | 16.0 | lane-sign-12, top-sign-18 |
-| Resolve throughput | at least 16 pixels per cycle | 16.0 | lane-sign-12, top-sign-18 |
-| Resolve latency | at most 10 cycles | 7 | lane-sign-12, top-sign-18 |
-| Bench runs against the model | every run passes | lane 11 of 11 items, 16 of 16 gate-level runs; top 13 of 13 items, 18 of 18 gate-level runs | lane-sign-12, top-sign-18 |
-| Mutants caught | 26 of 30, and 14 of 20 in control | top 27 of 30 and 19 of 20; lane 28 of 30 and 20 of 20; no survivor of mutants-3 could change a port of the top (runs/mutants-3.rst) | top-sign-18, lane-sign-12 |
-| Coverage | 90% of lines and branches | top 100% of lines and branches, lane 100% of both | top-sign-18, lane-sign-12 |
-| Lane timing, 0.943 ns | setup and hold slack at least 0 at sign-off, every corner | setup +4.1 ps at SS (TT +80.7 ps, FF +122.0 ps), hold +6.8 ps at FF (SS +29.7 ps, TT +16.9 ps) | lane-sign-12 |
-| Lane clock | port registers near the mean arrival | latency 284 ps at SS, skew 54 ps, port registers within 34.6 ps, clock slew 45.5 ps; sign-off's clocks check passes | lane-sign-12 |
-| Lane slew | at most 320 ps | 0 pins over at every corner, worst 279.5 ps at SS | lane-sign-12 |
-| Top timing, 0.943 ns | setup and hold slack at least 0 at sign-off, every corner | setup +16.5 ps at SS, +151.7 ps at TT, +202.6 ps at FF; hold +8.2 ps at SS, +10.6 ps at TT, +6.2 ps at FF; shift mode setup at least +730.9 ps, hold the same | top-sign-18 |
-| Top slew | at most 320 ps | 0 pins over at every corner, worst 304.8 ps at SS | top-sign-18 |
-| Top clock | port registers within 47 ps (5% of the period) of the mean arrival; clock-pin slew at most 60 ps at TT | port registers within 23.9 ps; clock pins at most 53.9 ps at TT; mean register arrival 657 ps at SS, 516 ps at TT, 436 ps at FF; skew 277 ps | top-sign-18 |
-| Routing and GDS | clean | lane 0 detailed-route violations, drc, lvs and routing pass; top 0 violations after each route, drc (410 windows), lvs and routing pass | lane-sign-12, top-18, top-sign-18 |
-| Lane cells | 28,918 planned (the first synthesis, doc/plan.rst), 42,000 locked | 28,918 at synthesis; 33,074 placed and routed, of which 3,272 are hold delay cells (instances named hold*, counted on lane-9's final database, which lane-13 repeats byte for byte) | lane-sign-12, lane-9 |
-| Top cells, own | 38,991 planned (the first synthesis, doc/plan.rst), 36,000 locked with the netlist allowed 1.5 times | 38,839 at synthesis; 65,980 placed and routed, of which 16,822 are hold delay cells (instances named hold*) and 292 clock balance buffers, counted on top-18's final netlist; sign-off's size check passes | top-sign-18, top-18 |
-| Lane utilization | 58% | 57.04% routed | checks-18 |
-| Channels between lanes | at most 12 um | 6.048 um | checks-18 |
-| SLVT share | at most 25% at each level | lane 6.35% routed; top 5.06% routed | checks-18 |
-| Scan chains | 4 a lane, 16 at the top, all flushed | lane 4 routed (933 to 934 flops each); top 16 on the routed top with the routed lanes (4,809, 4,335 and 4,334 flops) | checks-18 |
-| No unknown control output after reset | none | lane 0 of 3 on the routed netlist; top 0 of 53 (RTL) | checks-18 |
-| Bit-slice placement | within 2 um of slot after routing | 488 of 488 registers at 0.000 um in every one of the 16 lane instances | checks-18 |
-| Static IR drop | 0.5% lane, 2.5% top | lane 0.34% (2.4 mV); top 0.97% (6.81 mV) | lane-sign-12, top-sign-18 |
-| Lane power, full-load window | none | 7.03 mW at TT | lane-sign-12 |
-| Idle power | at most 15% of full load | 11.01% (16.08 of 146.04 mW; lanes 8.19% of 116.04 mW, top 21.93% of 29.99 mW) on top-18's and lane-13's final netlists with the flow's SPEF, every pin annotated | idle-18 |
-| Flat timing across both levels | met | met in all four sessions: func setup +6.9 ps at SS, hold +6.2 ps at FF in both modes; lane to top +42.6 ps setup and +27.1 ps hold, top to lane +6.9 ps and +37.5 ps | flat-18 |
+| Sample throughput | at least 16 pixels per cycle | 16.0 | lane-sign-13, top-sign-19 |
+| Resolve throughput | at least 16 pixels per cycle | 16.0 | lane-sign-13, top-sign-19 |
+| Resolve latency | at most 10 cycles | 7 | lane-sign-13, top-sign-19 |
+| Bench runs against the model | every run passes | lane 11 of 11 items, 16 of 16 gate-level runs; top 13 of 13 items, 18 of 18 gate-level runs | lane-sign-13, top-sign-19 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | top 27 of 30 and 19 of 20; lane 28 of 30 and 20 of 20; no survivor of mutants-3 could change a port of the top (runs/mutants-3.rst) | top-sign-19, lane-sign-13 |
+| Coverage | 90% of lines and branches | top 100% of lines and branches, lane 100% of both | top-sign-19, lane-sign-13 |
+| Lane timing, 0.943 ns | setup and hold slack at least 0 at sign-off, every corner | setup +4.1 ps at SS (TT +80.7 ps, FF +122.0 ps), hold +6.8 ps at FF (SS +29.7 ps, TT +16.9 ps) | lane-sign-13 |
+| Lane clock | port registers near the mean arrival | latency 284 ps at SS, skew 54 ps, port registers within 34.6 ps, clock slew 45.5 ps; sign-off's clocks check passes | lane-sign-13 |
+| Lane slew | at most 320 ps | 0 pins over at every corner, worst 279.5 ps at SS | lane-sign-13 |
+| Top timing, 0.943 ns | setup and hold slack at least 0 at sign-off, every corner | setup +16.5 ps at SS, +151.7 ps at TT, +202.6 ps at FF; hold +8.2 ps at SS, +10.6 ps at TT, +6.2 ps at FF; shift mode setup at least +730.9 ps, hold the same | top-sign-19 |
+| Top slew | at most 320 ps | 0 pins over at every corner, worst 304.8 ps at SS | top-sign-19 |
+| Top clock | port registers within 47 ps (5% of the period) of the mean arrival; clock-pin slew at most 60 ps at TT | port registers within 23.9 ps; clock pins at most 53.9 ps at TT; mean register arrival 657 ps at SS, 516 ps at TT, 436 ps at FF; skew 277 ps | top-sign-19 |
+| Routing and GDS | clean | lane 0 detailed-route violations, drc, lvs and routing pass; top 0 violations after each route, drc (410 windows), lvs and routing pass | lane-sign-13, top-19, top-sign-19 |
+| Lane cells | 28,918 planned (the first synthesis, doc/plan.rst), 42,000 locked | 28,918 at synthesis; 33,074 placed and routed, of which 3,271 are hold delay cells (instances named hold and a number, counted on lane-14's final netlist) | lane-sign-13, lane-14 |
+| Top cells, own | 38,991 planned (the first synthesis, doc/plan.rst), 36,000 locked with the netlist allowed 1.5 times | 38,839 at synthesis; 65,980 placed and routed, of which 16,822 are hold delay cells (instances named hold and a number) and 292 clock balance buffers, counted on top-19's final netlist; sign-off's size check passes | top-sign-19, top-19 |
+| Lane utilization | 58% | 57.04% routed | checks-19 |
+| Channels between lanes | at most 12 um | 6.048 um | checks-19 |
+| SLVT share | at most 25% at each level | lane 6.35% routed; top 5.06% routed | checks-19 |
+| Scan chains | 4 a lane, 16 at the top, all flushed | lane 4 routed (933 to 934 flops each); top 16 on the routed top with the routed lanes (4,809, 4,335 and 4,334 flops) | checks-19 |
+| No unknown control output after reset | none | lane 0 of 3 on the routed netlist; top 0 of 53 (RTL) | checks-19 |
+| Bit-slice placement | within 2 um of slot after routing | 488 of 488 registers at 0.000 um in every one of the 16 lane instances | checks-19 |
+| Static IR drop | 0.5% lane, 2.5% top | lane 0.34% (2.4 mV); top 0.97% (6.81 mV) | lane-sign-13, top-sign-19 |
+| Lane power, full-load window | none | 7.03 mW at TT | lane-sign-13 |
+| Idle power | at most 15% of full load | 11.01% (16.08 of 146.04 mW; lanes 8.19% of 116.04 mW, top 21.93% of 29.99 mW) on top-19's and lane-14's final netlists with the flow's SPEF, every pin annotated | idle-19 |
+| Flat timing across both levels | met | met in all four sessions: func setup +6.9 ps at SS, hold +6.2 ps at FF in both modes; lane to top +42.6 ps setup and +27.1 ps hold, top to lane +6.9 ps and +37.5 ps | flat-19 |
 
-What is open: release 1.0, which has to run `make signoff` again from a
-fresh clone of the release commit and then `signoff run --release` on each
-level. The top is built on the lane's clock-tree views and signed off with
-the routed lane's (runs/top-rebuild.rst). The lane is deterministic at a
-pinned thread count: lane-13 repeated lane-9's netlist, LEF and Liberty
-byte for byte, and its ECO route passed through the same 584, 532 and 532
-violations to 0, so lane-12's first pass of 584 was no departure either.
-The top's hold delay cells rose from 14,801 (top-16) to 16,822 (top-18),
-since the core inputs' hold margin now applies from global route on, and
-their share of the top's idle power (21.93%, idle-18) is not measured
-apart. flow/common/vt_swap.tcl still repeats the swap procedures of the
-lane's threshold-voltage ECO script. The lane's views read setup -7.5 ps
-at SS in views-check's port wrapper, against the functional SDC with the
-wrapper's drivers, and that has not been traced. `make views` ran on
-top-18 and lane-13, and every view read back (views-18).
+What is open, and what weakens the result: the two 'tool:' rows above.
+The lane's Liberty views time every clock-to-output arc later than its
+routed netlist does, by 8.9 to 28.6 ps at the latest arrival and 27.5 to
+48.9 ps at the earliest at SS, and 3.9 to 12.7 ps and 14.7 to 26.2 ps at FF
+(view-trace, runs/lane-views.rst). That is safe for setup and unsafe for
+hold wherever the lanes are timed on those views: in the top's sign-off and
+in the top's own Liberty views, whose bank ports come straight from the
+lanes. Flat timing on the netlists meets hold from lane to top at +27.1 ps
+(flat-19), and the cause inside the view writer was not found. The same
+trace explains the lane's -7.5 ps in views-check's port wrapper, which
+counts the output budget from the clock pin: it is no miss of the lane.
+The top is built on the lane's clock-tree views and signed off with the
+routed lane's (runs/top-rebuild.rst). The lane is deterministic at a pinned
+thread count: lane-14 repeated lane-13's detailed-route passes and every
+sign-off figure, and its picture of cells equals lane-9's byte for byte.
+The top's 16,822 hold delay cells (top-18 and top-19) come from the core
+inputs' hold margin, which applies from global route on, and their share of
+the top's idle power (21.93%, idle-19) is not measured apart.
+flow/common/vt_swap.tcl still repeats the swap procedures of the lane's
+threshold-voltage ECO script. `make views` ran on top-19 and lane-14, and
+every view read back (views-19).
 
 ## Tools
 
@@ -116,7 +128,9 @@ Yosys takes an empty file's first three bytes from uninitialised memory when
 it looks for a gzip header, so that check can fail at random with "gzip file
 ... uses unsupported compression type" before any mutant runs. The bench
 item of the same run stands in for it, and runs/runs.rst keeps the last
-complete mutant score.
+complete mutant score. In the release run both mutants checks
+ran to the end with the empty file in place, and valgrind's memcheck shows
+Yosys reading it uninitialised (runs/release-1.0.rst).
 
 ## Use
 
@@ -144,6 +158,10 @@ thread counts, which fill the 15 cores of the build machine:
 
 The top's ECO rounds and final stage take TOP_LATE_CORES, since the lane's
 flow has ended by then.
+Release 1.0 is rebuilt from `git checkout v1.0` with an empty build
+folder and this line with `SIGNOFF_ARGS=--release` added; then
+`make views views-check` writes the hand-off views into `build/views`
+and reads them back.
 TOP_LANE_VIEWS=placeholder builds the top on a placeholder lane instead,
 as CI does.
 
