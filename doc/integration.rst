@@ -12,8 +12,8 @@ render backend, and takes each from the hand-off views described below.
 Ports, formats and registers are given in the Interface, and the reasoning
 behind the floorplan, the clocking and the budgets in the plan.
 
-The block is signed off, and release 1.0 is commit c4b2b45, tagged
-``v1.0``. One ``make signoff`` from an empty build folder built lane-13
+The block is signed off, and release 1.0 is commit c4b2b45
+(``c4b2b4589d9c5c80abe2fa8e84ec2dc3ce9daaf6``). One ``make signoff`` from an empty build folder built lane-13
 and top-18 and gave SIGNOFF PASS at both levels (lane-sign-12 and
 top-sign-18), with every own check passing on the final netlists. The
 release run repeated that make on commit c4b2b45 with the release bars,
@@ -661,7 +661,7 @@ its netlist and SPEF rather than on the top's Liberty views.
 Open items
 ----------
 
-The block is signed off. Release 1.0 (commit c4b2b45, tag ``v1.0``) ran
+The block is signed off. Release 1.0 (commit ``c4b2b4589d9c5c80abe2fa8e84ec2dc3ce9daaf6``) ran
 ``make signoff`` from an empty build folder in a fresh clone with the
 release bars and gave SIGNOFF PASS at both levels, the top with 30 checks
 (top-sign-19) and the lane with 28 (lane-sign-13), and every own check

@@ -1,7 +1,9 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit c4b2b45, tagged ``v1.0``. Its flow, constraints,
+Release 1.0 is commit c4b2b45 (``c4b2b4589d9c5c80abe2fa8e84ec2dc3ce9daaf6``). A tag ``v1.0``
+was set on it in the build machine's repository only, so a clone holds
+no tag and the release is named by its commit. Its flow, constraints,
 RTL, benches and sign-off configurations are those of the signed-off run
 (runs/signoff-run.rst, commit c254ec3); the commits between them changed
 only documents, run records and the reason text of signoff/pending.

@@ -24,7 +24,7 @@ overflow.
 
 ## Targets and results
 
-Release 1.0 is commit c4b2b45, tagged `v1.0`, and it is signed off. One
+Release 1.0 is commit c4b2b4589d9c5c80abe2fa8e84ec2dc3ce9daaf6 (c4b2b45), and it is signed off. One
 `make -j2 signoff` with `SIGNOFF_ARGS=--release`, from an empty build
 folder in a fresh clone of c4b2b45, built both levels from the RTL to GDS
 with every ECO round, gave SIGNOFF PASS under the release bars at both
@@ -159,8 +159,9 @@ thread counts, which fill the 15 cores of the build machine:
 
 The top's ECO rounds and final stage take TOP_LATE_CORES, since the lane's
 flow has ended by then.
-Release 1.0 is rebuilt from `git checkout v1.0` with an empty build
-folder and this line with `SIGNOFF_ARGS=--release` added; then
+Release 1.0 is rebuilt from `git checkout c4b2b4589d9c5c80abe2fa8e84ec2dc3ce9daaf6`
+(the tag `v1.0` is local to the build machine's repository and a clone
+does not hold it) with an empty build folder and this line with `SIGNOFF_ARGS=--release` added; then
 `make views views-check` writes the hand-off views into `build/views`
 and reads them back.
 TOP_LANE_VIEWS=placeholder builds the top on a placeholder lane instead,
