@@ -76,13 +76,13 @@ $(LANE_RESULTS)/5_3_fillcell.odb: $(LANE_RESULTS)/4_cts.odb $(call stamp,lane_ro
 # OpenROAD reads a script line by line while it runs, so each ECO runs a
 # copy of its script that a later edit can't reach.
 LANE_SCRIPTS := $(LANE_WORK)/scripts
-$(eval $(call stamp_rule,lane_vt_eco,$(LANE_PROJECT)/flow/rop_lane/vt_eco.tcl))
+$(eval $(call stamp_rule,lane_vt_eco,$(LANE_PROJECT)/flow/rop_lane/vt_eco.tcl $(LANE_PROJECT)/flow/common/vt_swap.tcl))
 $(LANE_RESULTS)/5_4_vt_eco.odb: $(LANE_RESULTS)/5_3_fillcell.odb $(call stamp,lane_vt_eco)
 	$(LANE_ORFS) vars
-	mkdir -p $(LANE_SCRIPTS) && cp $(LANE_PROJECT)/flow/rop_lane/vt_eco.tcl $(LANE_SCRIPTS)/vt_eco.tcl
+	mkdir -p $(LANE_SCRIPTS) && cp $(LANE_PROJECT)/flow/rop_lane/vt_eco.tcl $(LANE_PROJECT)/flow/common/vt_swap.tcl $(LANE_SCRIPTS)/
 	set -o pipefail; cd $(FLOW_HOME) && for step in extract swap; do \
 	  bash -c ". $(LANE_VARS) && VT_ECO_STEP=$$step VT_ECO_INPUT=5_3_fillcell.odb \
-	    VT_ECO_SDC=5_1_grt.sdc VT_ECO_OUTPUT=5_4_vt_eco.odb openroad -no_splash -exit \
+	    VT_ECO_SDC=5_1_grt.sdc VT_ECO_OUTPUT=5_4_vt_eco.odb VT_SWAP_SCRIPT=$(LANE_SCRIPTS)/vt_swap.tcl openroad -no_splash -exit \
 	    -threads $(LANE_CORES) $(LANE_SCRIPTS)/vt_eco.tcl" 2>&1 \
 	    | tee $(LANE_WORK)/logs/asap7/rop_lane/base/5_4_vt_eco_$$step.log || exit 1; \
 	done

@@ -1,13 +1,15 @@
 # Setup repair in place by threshold voltage, on extracted parasitics
 #
 # An LVT cell and its SLVT twin share one layout apart from the implant, so
-# a swap keeps every routed wire on its pins. The timing ECO sources this
-# script (ECO_SETUP_SCRIPT) once it has read the extracted SPEF and the
-# functional constraints: the repair round before its incremental global
-# route, so that the timing here is the extracted timing alone, and the
-# swap round on the routed repair. Each pass swaps the LVT logic cells of
-# the setup paths at SS that are within the margin of failing; flops, clock
-# gates, latches and physical cells keep their masters.
+# a swap keeps every routed wire on its pins. The lane's threshold-voltage
+# ECO sources this script (VT_SWAP_SCRIPT) on its routed database. The
+# top's timing ECO sources it (ECO_SETUP_SCRIPT) once it has read the
+# extracted SPEF and the functional constraints: the repair round before
+# its incremental global route, so that the timing here is the extracted
+# timing alone, and the swap round on the routed repair. Each pass swaps
+# the LVT logic cells of the setup paths at SS that are within the margin
+# of failing; flops, clock gates, latches and physical cells keep their
+# masters.
 
 # Every net at the top is routed again after the swaps. top-14's repair
 # round swapped to +3.4 ps on its extraction, and sign-off read -6.1 ps on
