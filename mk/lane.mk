@@ -109,10 +109,13 @@ $(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/6_final.odb ;
 
 lane-abstract: $(LANE_RESULTS)/rop_lane_slow.lib
 
-$(LANE_RESULTS)/rop_lane_slow.lib: $(LANE_RESULTS)/6_final.odb $(LANE_PROJECT)/flow/rop_lane/views.tcl
+LANE_BLOCK_VIEW := $(LANE_PROJECT)/flow/common/block_view.tcl $(LANE_PROJECT)/flow/common/block_view.py
+
+$(LANE_RESULTS)/rop_lane_slow.lib: $(LANE_RESULTS)/6_final.odb $(LANE_PROJECT)/flow/rop_lane/views.tcl $(LANE_BLOCK_VIEW)
 	$(LANE_ORFS) vars
 	for corner in slow typical fast; do \
-	  bash -c ". $(LANE_VARS) && LANE_VIEW_CORNER=$$corner openroad -no_splash -exit \
+	  bash -c ". $(LANE_VARS) && LANE_VIEW_CORNER=$$corner BLOCK_VIEW_SCRIPT=$(firstword $(LANE_BLOCK_VIEW)) \
+	    openroad -no_splash -exit \
 	    -threads $(LANE_CORES) $(LANE_PROJECT)/flow/rop_lane/views.tcl" || exit 1; \
 	done
 
@@ -122,10 +125,11 @@ $(LANE_RESULTS)/rop_lane_slow.lib: $(LANE_RESULTS)/6_final.odb $(LANE_PROJECT)/f
 LANE_EARLY_VIEWS := $(LANE_WORK)/views_cts
 lane-abstract-early: $(LANE_EARLY_VIEWS)/rop_lane.lef
 
-$(LANE_EARLY_VIEWS)/rop_lane.lef: $(LANE_RESULTS)/4_cts.odb $(LANE_PROJECT)/flow/rop_lane/views_early.tcl
+$(LANE_EARLY_VIEWS)/rop_lane.lef: $(LANE_RESULTS)/4_cts.odb $(LANE_PROJECT)/flow/rop_lane/views_early.tcl $(LANE_BLOCK_VIEW)
 	$(LANE_ORFS) vars
 	for corner in slow typical fast; do \
 	  bash -c ". $(LANE_VARS) && LANE_VIEW_CORNER=$$corner LANE_VIEW_DIR=$(LANE_EARLY_VIEWS) \
+	    BLOCK_VIEW_SCRIPT=$(firstword $(LANE_BLOCK_VIEW)) \
 	    openroad -no_splash -exit -threads $(LANE_CORES) $(LANE_PROJECT)/flow/rop_lane/views_early.tcl" || exit 1; \
 	done
 

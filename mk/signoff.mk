@@ -63,5 +63,6 @@ top-abstract: top-final lane-abstract
 	for corner in slow typical fast; do \
 	  bash -c ". $(TOP_WORK)/objects/asap7/rop_top/base/vars.sh && TOP_VIEW_CORNER=$$corner \
 	    TOP_VIEW_LANE_EARLY=$(TOP_LANE_DIR) TOP_VIEW_LANE_ROUTED=$(SIGNOFF_LANE_RESULTS) \
+	    BLOCK_VIEW_SCRIPT=$(SIGNOFF_PROJECT)/flow/common/block_view.tcl \
 	    openroad -no_splash -exit -threads $(TOP_CORES) $(SIGNOFF_PROJECT)/scripts/top_views.tcl" || exit 1; \
 	done

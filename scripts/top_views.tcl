@@ -36,7 +36,8 @@ set_timing_derate -late 1.0
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -library_name rop_top_$corner $::env(RESULTS_DIR)/rop_top_$corner.lib
+source $::env(BLOCK_VIEW_SCRIPT)
+write_block_view rop_top_$corner $::env(RESULTS_DIR)/rop_top_$corner.lib
 if {$corner == "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/rop_top.lef
 }

@@ -23,5 +23,6 @@ set_timing_derate -late 1.0
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -library_name rop_lane_$corner $::env(RESULTS_DIR)/rop_lane_$corner.lib
+source $::env(BLOCK_VIEW_SCRIPT)
+write_block_view rop_lane_$corner $::env(RESULTS_DIR)/rop_lane_$corner.lib
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/rop_lane.lef

@@ -24,7 +24,8 @@ set_clock_latency -source 0 [all_clocks]
 estimate_parasitics -placement
 
 file mkdir $out
-write_timing_model -library_name rop_lane_$corner $out/rop_lane_$corner.lib
+source $::env(BLOCK_VIEW_SCRIPT)
+write_block_view rop_lane_$corner $out/rop_lane_$corner.lib
 if {$corner == "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/rop_lane.lef
 }

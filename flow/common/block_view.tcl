@@ -1,0 +1,76 @@
+# Liberty view of a hardened block at one corner
+#
+# write_timing_model has three faults on these blocks. It counts the SDC's
+# output load into every load index of its tables, once more than the top
+# will (10 fF made the lane's arcs 25 ps late at SS). Its tables add the
+# driver's delay into a load to the arrival, which leaves out the wire
+# between driver and port (6 ps at a lane edge port). And it writes one
+# table an output transition, from the latest arrival, so that min analysis
+# at the top reads the latest arc as the earliest one. We therefore write
+# the model with no output load and then time every output in this same
+# session at each load of the view's tables. The latest arrivals replace
+# the writer's tables, and the earliest go into a second arc from the same
+# clock pin, which min analysis takes because it is the smaller. The
+# session must hold one corner only.
+
+set ::block_view_rewriter [file join [file dirname [file normalize [info script]]] block_view.py]
+
+proc write_block_view {library path} {
+  set_load 0 [all_outputs]
+  write_timing_model -library_name $library $path.model
+
+  # Load indices of the writer's tables, which follow each output's driver,
+  # and three more in each interval, evenly spaced on a log scale. An arrival
+  # can stay flat over the first few indices and then rise, which linear
+  # interpolation between the writer's indices alone misses by up to 2 ps.
+  set model [open $path.model]
+  set text [read $model]
+  close $model
+  set loads {}
+  foreach {match indices} [regexp -all -inline {index_1\("([^"]+)"\)} $text] {
+    set previous ""
+    foreach value [split $indices ,] {
+      set value [string trim $value]
+      if {$previous ne ""} {
+        foreach step {1 2 3} {
+          lappend loads [format %.5f [expr {$previous * pow($value / $previous, $step / 4.0)}]]
+        }
+      }
+      lappend loads [format %.5f $value]
+      set previous $value
+    }
+  }
+  set loads [lsort -real -unique $loads]
+  if {![llength $loads]} {
+    error "write_block_view: $path.model has no load index"
+  }
+
+  # Register launches only, as the writer times them
+  unset_input_delay [all_inputs]
+  set outputs [get_ports -filter "direction == output" *]
+  set table [open $path.arrivals w]
+  puts $table "loads $loads"
+  foreach load $loads {
+    set_load $load $outputs
+    # the path queries below don't bring the arrivals up to date themselves
+    sta::worst_slack_cmd max
+    foreach port $outputs {
+      set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+      foreach rise_fall {rise fall} {
+        foreach min_max {max min} {
+          set path_end [sta::vertex_worst_arrival_path_rf $vertex $rise_fall $min_max]
+          if {$path_end eq "NULL"} {
+            continue
+          }
+          puts $table [format "%s %s %s %s %.5f %.5f" [get_full_name $port] $rise_fall $min_max $load \
+            [sta::time_sta_ui [$path_end arrival]] [get_property $port slew_${min_max}_$rise_fall]]
+        }
+      }
+    }
+  }
+  puts $table "end [llength $outputs] outputs"
+  close $table
+
+  exec python3 $::block_view_rewriter $path.model $path.arrivals $path >@ stdout 2>@ stderr
+  file delete $path.model $path.arrivals
+}
