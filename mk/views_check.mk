@@ -3,16 +3,21 @@
 VIEWS_CHECK_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 VIEWS_DIR ?= $(VIEWS_CHECK_PROJECT)/build/views
 VIEWS_CHECK_LEVELS ?= rop_lane rop_top
-VIEWS_CHECK_CORNERS := slow typical fast
+VIEWS_CHECK_CORNERS ?= slow typical fast
 VIEWS_CHECK_LOGS = $(abspath $(VIEWS_DIR))/check
 VIEWS_CHECK_CASES := $(VIEWS_CHECK_PROJECT)/tests/cases/views
 
+# Each arc listing of the top's netlist times 16 lanes flat
+VIEWS_ARCS_TIMEOUT ?= 1800
+
 views_check_need = @test -d $(1) || { echo "$(2): $(1) is missing; make views collects the views"; exit 1; }
 
-.PHONY: views-check views-check-fault
+.PHONY: views-check views-check-fault views-check-fault-arc
 
 # The views as make views left them, which this never rebuilds: each level
-# in OpenROAD once a corner, a session each, and its GDS in KLayout
+# in OpenROAD once a corner, a session each, and its GDS in KLayout. At each
+# corner the view's port timing is then compared with the routed netlist's
+# (scripts/view_arcs.tcl and view_arcs.py).
 views-check:
 	$(call views_check_need,$(VIEWS_DIR),$@)
 	@mkdir -p $(VIEWS_CHECK_LOGS)
@@ -29,6 +34,16 @@ views-check:
 	    else \
 	      echo "views-check: $$level $$corner failed, see $$log"; tail -n 3 $$log; failed="$$failed $${level}_$$corner"; \
 	    fi; \
+	    for source in view netlist; do \
+	      VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_LEVEL=$$level VIEWS_CORNER=$$corner ARCS_SOURCE=$$source \
+	        timeout $(VIEWS_ARCS_TIMEOUT) openroad -exit -no_splash -threads 1 \
+	        $(VIEWS_CHECK_PROJECT)/scripts/view_arcs.tcl > $(VIEWS_CHECK_LOGS)/$${level}_$${corner}_arcs_$$source.log 2>&1 & \
+	    done; \
+	    wait; \
+	    $(PYTHON) $(VIEWS_CHECK_PROJECT)/scripts/view_arcs.py \
+	      $(VIEWS_CHECK_LOGS)/$${level}_$${corner}_arcs_view.log $(VIEWS_CHECK_LOGS)/$${level}_$${corner}_arcs_netlist.log \
+	      2>&1 | tee $(VIEWS_CHECK_LOGS)/$${level}_$${corner}_arcs.txt; \
+	    if [ $${PIPESTATUS[0]} -ne 0 ]; then failed="$$failed $${level}_$${corner}_arcs"; fi; \
 	  done; \
 	  log=$(VIEWS_CHECK_LOGS)/$${level}_gds.log; \
 	  if klayout -zz -r $(VIEWS_CHECK_PROJECT)/scripts/read_gds.py \
@@ -55,3 +70,20 @@ views-check-fault:
 	@grep -q 'has no macro rop_lane' $(VIEWS_CHECK_FAULT)/check/rop_lane_slow.log \
 	  || { echo "views-check-fault: the check failed, but not on the renamed macro"; exit 1; }
 	@echo "views-check-fault: renamed macro caught"
+
+# Fault: the lane's slow view with one earliest arc 5 ps later than measured
+VIEWS_CHECK_MOVED = $(VIEWS_CHECK_LOGS)/moved
+
+views-check-fault-arc:
+	$(call views_check_need,$(VIEWS_DIR)/rop_lane,$@)
+	rm -rf $(VIEWS_CHECK_MOVED)
+	mkdir -p $(VIEWS_CHECK_MOVED)/rop_lane
+	ln -s $(abspath $(VIEWS_DIR))/rop_lane/* $(VIEWS_CHECK_MOVED)/rop_lane/
+	rm $(VIEWS_CHECK_MOVED)/rop_lane/rop_lane_slow.lib
+	$(PYTHON) $(VIEWS_CHECK_CASES)/move_arc.py $(VIEWS_DIR)/rop_lane/rop_lane_slow.lib \
+	  'cxw_out[1]' 5.0 > $(VIEWS_CHECK_MOVED)/rop_lane/rop_lane_slow.lib
+	@! $(MAKE) --no-print-directory views-check VIEWS_DIR=$(VIEWS_CHECK_MOVED) VIEWS_CHECK_LEVELS=rop_lane \
+	  VIEWS_CHECK_CORNERS=slow || { echo "views-check-fault-arc: moved arc not caught"; exit 1; }
+	@grep -q '^  min_[a-z]* cxw_out\[1\]: view' $(VIEWS_CHECK_MOVED)/check/rop_lane_slow_arcs.txt \
+	  || { echo "views-check-fault-arc: the check failed, but not on the moved arc"; exit 1; }
+	@echo "views-check-fault-arc: moved arc caught"

@@ -122,28 +122,9 @@ if {[llength $mismatches]} {
 }
 
 # Wrapper with every pin brought out
-set buses {}
-set directions {}
-foreach mterm $signal_pins {
-  set name [$mterm getName]
-  set direction [string tolower [$mterm getIoType]]
-  if {[regexp {^(.+)\[(\d+)\]$} $name -> name bit]} {
-    dict lappend buses $name $bit
-  } else {
-    dict set buses $name {}
-  }
-  dict set directions $name $direction
-}
+source [file join [file dirname [file normalize [info script]]] view_wrapper.tcl]
 set work [exec mktemp -d -t read_views.XXXXXX]
-set wrapper [open $work/${level}_wrapper.v w]
-puts $wrapper "module ${level}_wrapper ([join [dict keys $buses] {, }]);"
-dict for {name bits} $buses {
-  set range [expr {[llength $bits] ? "\[[tcl::mathfunc::max {*}$bits]:[tcl::mathfunc::min {*}$bits]\] " : ""}]
-  puts $wrapper "  [dict get $directions $name] $range$name;"
-}
-puts $wrapper "  $level block ([join [lmap name [dict keys $buses] {format ".%s(%s)" $name $name}] {, }]);"
-puts $wrapper "endmodule"
-close $wrapper
+write_view_wrapper $master ${level}_wrapper $work/${level}_wrapper.v
 
 read_verilog $work/${level}_wrapper.v
 file delete -force $work

@@ -109,10 +109,8 @@ sign-off figure, and its picture of cells equals lane-9's byte for byte.
 The top's 16,822 hold delay cells (top-18 and top-19) come from the core
 inputs' hold margin, which applies from global route on, and their share of
 the top's idle power (21.93%, idle-19) is not measured apart.
-flow/common/vt_swap.tcl still repeats the swap procedures of the lane's
-threshold-voltage ECO script. scripts/lane_view_arcs.tcl repeats the wrapper writer
-of scripts/read_views.tcl. `make views` ran on top-19 and lane-14, and
-every view read back (views-19).
+`make views` ran on top-19 and lane-14, and every view read back
+(views-19).
 
 ## Tools
 
