@@ -64,13 +64,13 @@ def main():
             failures.append(f'{kind} {port}: the view is {difference:.2f} ps later than the netlist')
         elif kind == 'hold' and -difference > HOLD_OPTIMISM_PS:
             failures.append(f'{kind} {port}: the view is {-difference:.2f} ps smaller than the netlist')
-        low, high = worst.get(kind, ((0.0, ''), (0.0, '')))
+        low, high = worst.get(kind, ((difference, port), (difference, port)))
         worst[kind] = (min(low, (difference, port)), max(high, (difference, port)))
 
     for kind, ((low, low_port), (high, high_port)) in sorted(worst.items()):
         count = sum(1 for arc_kind, _ in netlist if arc_kind == kind)
         print(f'{level} {corner} {kind:8} {count:5} arcs, view minus netlist '
-              f'{low:+.2f} ps ({low_port or "-"}) to {high:+.2f} ps ({high_port or "-"})')
+              f'{low:+.2f} ps ({low_port}) to {high:+.2f} ps ({high_port})')
     for failure in failures[:20]:
         print(f'  {failure}')
     if failures:

@@ -114,8 +114,13 @@ def main():
         related = re.search(r'related_pin\s*:\s*"([^"]+)"\s*;', early).group(1)
         early = re.sub(r'(timing_type\s*:\s*rising_edge\s*;)', rf'\1\n        when : "{related}";', early, count=1)
         indent = pin[pin.rfind('\n', 0, start) + 1:start]
+        # The writer gives an output the capacitance of its own net, which the
+        # top would add to its load once more: the measured arrivals hold it.
+        head, count = re.subn(r'(?<![\w])capacitance\s*:\s*[-0-9.eE+]+\s*;', 'capacitance : 0.0000;', pin[:start], count=1)
+        if count != 1:
+            fail(f'{port} has no capacitance')
         pieces.append(text[position:match.start()])
-        pieces.append(pin[:start] + late + '\n' + indent + early + pin[stop:])
+        pieces.append(head + late + '\n' + indent + early + pin[stop:])
         position = end
         outputs += 1
     pieces.append(text[position:])
