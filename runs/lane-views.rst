@@ -51,9 +51,10 @@ Two things differ between them.
 Every output
 ------------
 
-scripts/lane_view_arcs.tcl prints each output's worst arrival from the
+scripts/lane_view_arcs.tcl printed each output's worst arrival from the
 view and from the netlist under the same settings, and
-scripts/lane_view_arcs.py compares the two listings::
+scripts/lane_view_arcs.py compared the two listings (both since replaced by
+scripts/view_arcs.tcl and view_arcs.py, section Cause and correction)::
 
     slow max: 379 outputs, view later than netlist by 8.9 ps (cxw_out[60]) to 28.6 ps (bank_rd_addr[7]), mean 24.6 ps
     slow min: 379 outputs, view later than netlist by 27.5 ps (cxw_out[43]) to 48.9 ps (bank_wr_data[26]), mean 41.2 ps
@@ -80,3 +81,94 @@ corner was not measured.
 The -7.5 ps of views-check is therefore no miss of the lane: the wrapper
 charges the view's late arcs against a budget that it counts from the
 clock pin. The views, the view script and views-check are unchanged.
+
+Cause and correction
+--------------------
+
+The cause was found on lane-15 (the lane built again from an empty build
+folder on commit aa11ed3, whose detailed route and timing ECO passed
+through the same violation counts as lane-13 and lane-14), first on its
+clock-tree database in scratch sessions of one corner, then on its routed
+database (run view-fix). OpenSTA's ``write_timing_model`` has three faults
+on these views.
+
+* It counts the SDC's output load into every load index of its tables.
+  The lane's SDC keeps ``set_load 10`` on every output, and the top adds
+  its own load on top of the table's. Written with the load at 0 instead,
+  the view's latest arcs at SS came within 1 ps of the netlist at most
+  ports of the clock-tree database.
+* Its tables take the arrival at the port without the output load and add
+  the driver cell's own delay into the load, which leaves out the wire
+  between driver and port. At ports with a long wire, such as
+  ``cxw_out[60]`` at the lane's west edge, the arc came out 6 ps early at
+  SS and 8.7 ps early at FF even with the load at 0. On the routed
+  database it also gives each output pin the capacitance of its own net
+  (5.40 fF at ``cxe_out[47]``), which the top adds to its load once more.
+* It writes one table for each output transition, from the latest
+  arrival, and the same table serves min analysis. The old slow view of
+  ``bank_rd_addr[7]`` has one rising arc::
+
+      cell_rise(template_1) {
+        index_1("1.44000,  2.88000,  5.76000,  11.52000,  23.04000,  46.08000,  92.16000");
+        values("533.50763,538.31335,546.38129,561.29938,590.52460,649.18585,766.34283");
+
+  and the port wrapper reads 557.58 ps at both the latest and the earliest
+  rising arrival, where the routed netlist gives 528.98 ps and 511.45 ps.
+  This OpenSTA has no option for a second table; a ``retaining_rise``
+  table with 100 ps in it changed no arrival.
+
+No setting of the writer gives true earliest arcs, so the views are now
+completed in the writer's own session (flow/common/block_view.tcl and
+block_view.py). The model is written with no output load. Every output is
+then timed at each load index of the writer's tables and at three more in
+each interval, and the latest arrivals and slews replace the writer's
+tables. The earliest go into a second ``rising_edge`` arc from the same
+clock pin, which carries ``when : "clk"``. OpenSTA reads only the first of
+two arcs with the same pins, role and condition (without the condition the
+wrapper read the latest arc at min analysis, 460.34 ps for 439.44 ps at
+``cxw_out[1]``), and a clock pin is never constant, so the arc is live in
+every mode. Output pins get no capacitance of their own. The input setup
+and hold arcs were already exact and are kept.
+
+Between the writer's indices an arrival at some ports stays flat and then
+falls, for example at ``cxe_out[47]`` 434.20 ps at SS up to 13.7 fF and
+426.31 ps at 16.3 fF. That is OpenSTA's delay calculation at a port with
+a long routed wire, and the netlist gives the same values, so the view
+copies it. The intermediate indices keep linear interpolation within
+0.6 ps of the netlist at 10 fF.
+
+scripts/view_arcs.tcl times both sources under the same settings (no port
+drivers, the SDC's 10 fF loads, propagated clocks with no latency,
+uncertainty or derate), and scripts/view_arcs.py compares them.
+lane-15's routed netlist and SPEF against its views, before (the old view
+script, run again on the same database) and after:
+
+========  =========================  ============================  ============================
+Corner    Arcs, view minus netlist   Before                        After
+========  =========================  ============================  ============================
+SS        latest output arrivals     +7.32 to +28.60 ps            -0.38 to +0.58 ps
+SS        earliest output arrivals   +27.48 to +54.16 ps           -0.38 to +0.58 ps
+TT        latest output arrivals     +5.19 to +18.45 ps            -0.36 to +0.35 ps
+TT        earliest output arrivals   +19.16 to +36.47 ps           -0.36 to +0.35 ps
+FF        latest output arrivals     +3.95 to +13.00 ps            -0.36 to +0.23 ps
+FF        earliest output arrivals   +14.66 to +26.99 ps           -0.36 to +0.23 ps
+all       input setup and hold       within 0.01 ps                within 0.01 ps
+========  =========================  ============================  ============================
+
+Each row covers 758 output arcs (379 outputs, rising and falling) or 1,100
+input arcs (550 inputs). The ranges of the earlier trace above were the
+worse transition of each output, 8.9 to 28.6 ps and 27.5 to 48.9 ps at
+SS; the rising earliest arc of ``bank_wr_data[26]`` reads 54.16 ps late.
+The comparer failed the old views on 1,516 of 2,616 arcs at each corner,
+and passes the new ones::
+
+    VIEW ARCS PASS: rop_lane slow, 2616 arcs within 3 ps or 1%, none optimistic for hold by more than 1 ps
+    VIEW ARCS PASS: rop_lane typical, 2616 arcs within 3 ps or 1%, none optimistic for hold by more than 1 ps
+    VIEW ARCS PASS: rop_lane fast, 2616 arcs within 3 ps or 1%, none optimistic for hold by more than 1 ps
+
+``make views-check`` now runs this comparison for both levels at every
+corner, and ``make views-check-fault-arc`` moves the earliest arcs of
+``cxw_out[1]`` in the slow view 5 ps later and expects it to fail there.
+The comparison is made at the SDC's 10 fF and at an input slew of 0 on
+every port, as the views are written; other loads fall between measured
+indices, and other input slews were not compared.
