@@ -604,7 +604,23 @@ database and the flow's SPEF and sources the functional SDC without its
 ``set_driving_cell``. The timing model would otherwise add the delay of the
 driver to each arc, and its tables are indexed by input slew in any case.
 Clocks are propagated with no source latency and no derate, and the chip
-derates the arcs of the block like those of any cell. The views of the top
+derates the arcs of the block like those of any cell.
+
+OpenSTA's ``write_timing_model`` alone writes late clock-to-output arcs
+for these blocks, and one arc per output for both min and max analysis
+(The lane's timing views against its netlist, section Cause and
+correction). The views are therefore completed in the writer's session
+(``flow/common/block_view.tcl``). The model is written with no output
+load, every output is timed at each load index of its tables, and each
+output then carries two arcs from its clock pin. The first holds the
+latest arrivals, which max analysis takes. The second holds the earliest,
+with the condition ``when : "clk"``, and min analysis takes it because it
+is the smaller. A tool that reads only the first arc of a pin pair, or
+drops conditional arcs, reads the latest arrival for hold as well, which
+on lane-15 is optimistic by up to 27.0 ps at SS and 14.5 ps at FF
+(``bank_wr_data[26]``, view-fix). Output pins carry no
+capacitance of their own, since the arcs hold the block's own wire. Input
+setup and hold arcs are the writer's. The views of the top
 are functional views, written with ``scan_mode`` held low. With it free,
 the reset bypass of test mode gives ``hresetn`` a path to the AHB outputs,
 and on top-5's views that path read -758 ps at SS against the reset's
@@ -620,12 +636,12 @@ clock pins of the lanes and take the core inputs' hold budget 30 ps short.
 file of the sign-off command (``/opt/signoff/sdc.tcl``), which a chip tool must
 load or replace with the mean register arrival of each corner.
 
-The Liberty sessions of the top load the routed lane's views, as sign-off
-does, although the top is built on the lane's clock-tree views. At the
-pins, the fast views ask for at most 113.9 ps of hold behind a
-``bank_rd_data`` pin in the clock-tree view and 118.3 ps in the routed one.
-The middle of the lane tree sits 8 ps (SS) and 9 ps (FF) earlier in the
-clock-tree views (Top rebuild).
+The top's sign-off times the lanes on the routed lane's views, and the
+Liberty sessions of the top load the same views, although the top is
+built on the lane's clock-tree views, which are written the same way from
+the clock-tree database with estimated parasitics. Flat timing
+(``make check-flat-timing``) reads both levels' netlists and sign-off's
+SPEF, and no view.
 
 To build the views, run ``make views`` on a machine with the project's flow
 tools. It depends on the final stage of each level, so it first brings
@@ -649,14 +665,52 @@ sets, and the netlist links 65,996 instances. Read back against the
 functional SDC at the block's ports, the worst slack is +94.2 ps setup and
 +82.5 ps hold at SS, and +243.8 ps setup and +38.8 ps hold at FF.
 
-The lane's views read -7.5 ps setup at SS in the same wrapper, to
-``cxw_out[1]``, where the lane's sign-off meets the path at +4.1 ps. The
-wrapper counts the output budget from the clock pin, and the lane's
-Liberty view times every clock-to-output arc later than the routed
-netlist does, by up to 28.6 ps at the latest arrival and 48.9 ps at the
-earliest at SS (The lane's timing views against its netlist). For hold
-at the bank ports, which come straight from the lanes, time the block on
-its netlist and SPEF rather than on the top's Liberty views.
+``make views-check`` also times each level at each corner twice under the
+same settings, once on its Liberty view in the wrapper and once on its
+routed netlist and SPEF (the top's with the lanes' netlists and SPEF), and
+compares the setup and hold constraint of every input and the latest and
+earliest arrival of every output transition (``scripts/view_arcs.tcl`` and
+``view_arcs.py``). An arc passes within 3 ps or 1% of the netlist's,
+whichever is larger, and no arc may be optimistic for hold by more than
+1 ps. The settings are those of the views: no port drivers, the SDC's
+10 fF output loads, an input slew of 0, propagated clocks with no latency,
+uncertainty or derate. Other loads fall between the measured indices, and
+other input slews were not compared.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 36 36
+
+   * - Level
+     - Corner
+     - Output arrivals, view minus netlist
+     - Input constraints, view minus netlist
+   * - ``rop_lane``
+     - SS
+     - -0.38 to +0.58 ps (758 arcs each, latest and earliest)
+     - within 0.01 ps (550 setup, 550 hold)
+   * - ``rop_lane``
+     - TT
+     - -0.36 to +0.35 ps
+     - within 0.01 ps
+   * - ``rop_lane``
+     - FF
+     - -0.36 to +0.23 ps
+     - within 0.01 ps
+   * - ``rop_top``
+     - SS, TT, FF
+     - not compared
+     - not compared: the netlist listing timed out at SS after 1,319
+       inputs (views-20); on those, setup -61.0 ps and hold +55.8 ps at
+       ``bank_rd_data``
+
+The lane's rows are lane-15's views, with the same figures in views-lane15
+and views-20. Before the correction the same comparison failed
+1,516 of 2,616 of the lane's arcs at every corner, with earliest arrivals
+up to 54.2 ps late at SS (The lane's timing views against its netlist). In
+the wrapper, whose output budgets count from the clock pin, the lane's
+slow view now reads +20.3 ps of setup slack where the old one read
+-7.5 ps.
 
 Open items
 ----------
@@ -674,21 +728,30 @@ passed on the final netlists (checks-19, flat-19, idle-19).
    * - Item
      - Figure and cause
      - Run
-   * - Late arcs in the lane's Liberty views
-     - Every clock-to-output arc of the lane's views is later than the
-       routed netlist's: 8.9 to 28.6 ps at the latest arrival and 27.5 to
-       48.9 ps at the earliest at SS, 3.9 to 12.7 ps and 14.7 to 26.2 ps
-       at FF. Hold is read with that much more margin wherever the lanes
-       are timed on these views: in the top's sign-off and in the top's
-       Liberty views, whose bank ports come straight from the lanes. Time
-       hold at the bank ports on the netlist and SPEF. Flat timing meets
-       hold from lane to top at +27.1 ps. The cause inside the view writer
-       was not found.
-     - view-trace, flat-19
+   * - Timing views of release 1.0
+     - Release 1.0's views are the writer's own. The lane's earliest
+       clock-to-output arcs are 27.5 to 48.9 ps later than its routed
+       netlist's at SS and 14.7 to 26.2 ps at FF, which reads hold with
+       that much more margin wherever the lanes are timed on them. Time
+       hold at the bank ports on the netlist and SPEF.
+     - view-trace, view-fix
+   * - Input arcs at one slew
+     - The lane's input setup and hold arcs are single values at an input
+       slew of 0. On top-20 flat timing reads top to lane setup -62.0 ps at
+       SS (``op_data`` into lane 15) where the views pass, and the top's
+       view differs from its netlist by up to 61 ps at ``bank_rd_data``.
+       Time the lane inputs on the netlist and SPEF.
+     - flat-20, views-20
+   * - top-20 not signed off
+     - The top rebuilt on the corrected lane views misses setup by
+       20.2 ps at SS on one clock-gate enable, and its sign-off run was
+       stopped for lack of memory before its layout checks (Runs, The top
+       on the corrected lane views).
+     - top-sign-20
    * - Figures not measured
      - The skew of the top's registers at TT and FF, the ``hclk`` tree
        beyond its mean arrival, the length of a load at the shift clock,
-       and the top's own Liberty arcs against its netlist.
+       and the top's own Liberty arcs against its netlist (views-20).
      -
 
 The mutants check of sign-off also has an open fault of the installed

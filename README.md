@@ -91,24 +91,34 @@ mutants-3 and the first synthesis that the plan quotes.
 | Idle power | at most 15% of full load | 11.01% (16.08 of 146.04 mW; lanes 8.19% of 116.04 mW, top 21.93% of 29.99 mW) on top-19's and lane-14's final netlists with the flow's SPEF, every pin annotated | idle-19 |
 | Flat timing across both levels | met | met in all four sessions: func setup +6.9 ps at SS, hold +6.2 ps at FF in both modes; lane to top +42.6 ps setup and +27.1 ps hold, top to lane +6.9 ps and +37.5 ps | flat-19 |
 
-What is open, and what weakens the result: the two 'tool:' rows above.
-The lane's Liberty views time every clock-to-output arc later than its
-routed netlist does, by 8.9 to 28.6 ps at the latest arrival and 27.5 to
-48.9 ps at the earliest at SS, and 3.9 to 12.7 ps and 14.7 to 26.2 ps at FF
-(view-trace, runs/lane-views.rst). That is safe for setup and unsafe for
-hold wherever the lanes are timed on those views: in the top's sign-off and
-in the top's own Liberty views, whose bank ports come straight from the
-lanes. Flat timing on the netlists meets hold from lane to top at +27.1 ps
-(flat-19), and the cause inside the view writer was not found. The same
-trace explains the lane's -7.5 ps in views-check's port wrapper, which
-counts the output budget from the clock pin: it is no miss of the lane.
-The top is built on the lane's clock-tree views and signed off with the
-routed lane's (runs/top-rebuild.rst). The lane is deterministic at a pinned
-thread count: lane-14 repeated lane-13's detailed-route passes and every
-sign-off figure, and its picture of cells equals lane-9's byte for byte.
-The top's 16,822 hold delay cells (top-18 and top-19) come from the core
-inputs' hold margin, which applies from global route on, and their share of
-the top's idle power (21.93%, idle-19) is not measured apart.
+What is open, and what weakens the result: the two 'tool:' rows above,
+and the state of main since release 1.0. Release 1.0's Liberty views are
+OpenSTA's `write_timing_model` output, whose lane arcs are late at every
+output and whose earliest arcs are 27.5 to 48.9 ps late at SS (view-trace,
+runs/lane-views.rst). That is unsafe for hold wherever the lanes are timed
+on those views, so release 1.0's users should time hold at the bank ports
+on the netlists and SPEF. Main now writes both levels' views with
+flow/common/block_view.tcl, which measures every output's latest and
+earliest arcs in the writer's session, and `make views-check` compares
+every port arc with the routed netlists. lane-15's views agree within
+0.6 ps at SS, TT and FF (view-fix). The writer's fault stays listed under
+`view-writer` in signoff/pending. lane-15, built from an empty build
+folder with the lane's threshold-voltage ECO on vt_swap.tcl's procedures,
+passes sign-off with every figure of release 1.0 (lane-sign-14). The top
+rebuilt on the corrected lane views, top-20, is not signed off: it misses
+setup by 20.2 ps at SS at one clock-gate enable, its sign-off run was
+stopped for lack of memory before its layout checks, flat timing reads
+top to lane setup -62.0 ps at SS, which the views hide because the lane's
+input arcs are single values at an input slew of 0, and the top's views could not be
+compared with its netlist in the check's time-out (runs/corrected-views.rst,
+signoff/pending). Release 1.0.1 has not been made, and the table above
+stays release 1.0's.
+The lane is deterministic at a pinned thread count: lane-14 repeated
+lane-13's detailed-route passes and every sign-off figure, and its picture
+of cells equals lane-9's byte for byte. The top's hold delay cells, 16,822
+in top-19 and 17,712 in top-20, come from the core inputs' hold margin,
+which applies from global route on, and their share of the top's idle
+power (21.93%, idle-19) is not measured apart.
 `make views` ran on top-19 and lane-14, and every view read back
 (views-19).
 
