@@ -70,6 +70,9 @@
       "tests/cases/resets.stim.hex",
       "tests/cases/resets.expect.hex",
       "tests/cases/resets.bank.hex",
+      "tests/cases/reset_settings.stim.hex",
+      "tests/cases/reset_settings.expect.hex",
+      "tests/cases/reset_settings.bank.hex",
       "tests/cases/backpressure.stim.hex",
       "tests/cases/backpressure.expect.hex",
       "tests/cases/backpressure.bank.hex",
@@ -96,6 +99,7 @@
     "plusargs": [
       "+test=workload",
       "+test=resets",
+      "+test=reset_settings",
       "+test=backpressure",
       "+test=seams",
       "+test=edges",

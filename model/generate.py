@@ -364,6 +364,60 @@ def run_resets():
     return script
 
 
+def sample_two_tile():
+    """An all-4x tile whose one quad, (0, 0), covers sample 2 of each pixel in white."""
+    quad = Quad(0, 0, [0xFFFFFFFF] * 4, [1 << 2] * 4)
+    return uniform_map(RATE_4X), [Beat([quad], True)]
+
+
+def run_reset_settings():
+    """The first tile after a core reset runs on the register file's group at the reset's end."""
+    generator = random.Random(41)
+    script = Script("reset_settings")
+
+    # boot: both resets low, hresetn released first, CLEAR and the 4x set
+    # written and committed while rst_n stays low, rst_n released 50 to 150
+    # cycles later
+    for boot in range(10):
+        hclk_gap = 4 + boot % 9
+        release_gap = 50 + (boot * 37) % 101
+        clear = 0x5EED0000 + boot
+
+        def during_boot(hclk_gap=hclk_gap, clear=clear):
+            script.fabric_reset(cycles=6 + boot % 3, phase_ps=400 + 170 * boot, release_ps=300 + 90 * boot)
+            script.wait_hclk(hclk_gap)
+            script.write(model.REG_CLEAR, clear)
+            script.set_weights(model.SET_4X, (0, 0, 256, 0))
+            script.ahb_sync()
+
+        script.core_reset(cycles=release_gap, phase_ps=200 + 60 * boot, release_ps=100 + 70 * boot, during=during_boot)
+        rates, beats = sample_two_tile()
+        script.tile(rates, beats, flags=vectors.TILE_CHECK_BANKS)
+        script.wait_done()
+
+    # core reset alone: CLEAR written 20 cycles into the reset, rst_n held
+    # low 100 to 107 cycles more, then a setup packet and an empty tile
+    # offered at once; the eight lengths step the release through the
+    # phases of hclk, since the first tile races the settings handshake
+    values = (0x11111111, 0xEEEEEEEE, 0x2468ACE0, 0x13579BDF, 0x0F1E2D3C, 0x7E7E7E7E, 0x11111111, 0xEEEEEEEE,
+              0x5A5A5A5A)
+    for variant in range(8):
+        script.write(model.REG_CLEAR, values[variant])
+        script.settle()
+        script.read_status_settled()
+
+        def during_core(written=values[variant + 1]):
+            script.wait_cycles(20)
+            script.write(model.REG_CLEAR, written)
+            script.ahb_sync()
+
+        script.core_reset(cycles=100 + variant, phase_ps=300, release_ps=200, during=during_core)
+        script.tile(uniform_map(RATE_4X), [empty_last_beat(generator)])
+        script.wait_done()
+        script.read_counters()
+    return script
+
+
 def run_backpressure():
     generator = random.Random(37)
     script = Script("backpressure")
@@ -929,6 +983,7 @@ def run_random(seed):
 RUNS = {
     "workload": run_workload,
     "resets": run_resets,
+    "reset_settings": run_reset_settings,
     "backpressure": run_backpressure,
     "seams": run_seams,
     "edges": run_edges,
