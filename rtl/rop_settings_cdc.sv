@@ -2,8 +2,14 @@
 // handshake. The fabric side loads its holding register only while no
 // transfer is pending, and the holding register has no reset, so a fabric
 // reset in mid-transfer can't change the bits the core is capturing. After a
-// fabric reset the group is sent once, and after a core reset the core asks
-// for it again and reports it as received once it arrives.
+// fabric reset the group is sent once. After a core reset the core asks for
+// the group and takes as received only a transfer that the fabric side
+// started after the reset ended: it acknowledges and drops every transfer
+// that it captures in its first SETTLE_CYCLES cycles, and keeps asking, so the
+// fabric side sends the register file's group again once the handshake is
+// free. A transfer started before the reset ended raises the synchronised
+// request within three clk edges of the reset's end, whatever the two clock
+// periods, so it is captured inside the window.
 module rop_settings_cdc (
   input  logic                            hclk,
   input  logic                            fabric_reset,
@@ -26,6 +32,12 @@ module rop_settings_cdc (
   // a request cut short by the reset has been captured or missed by the core.
   localparam logic [2:0] GUARD_CYCLES = 3'd7;
 
+  // Cycles after a core reset in which a captured transfer is dropped. The
+  // last transfer that the fabric side started before the reset ended is
+  // captured within four clk edges of the end (two synchroniser stages, one
+  // edge for a metastable first stage, the capture edge); seven leave margin.
+  localparam logic [2:0] SETTLE_CYCLES = 3'd7;
+
   logic [GROUP_W-1:0] holding;
   logic request;
   logic dirty;
@@ -38,6 +50,8 @@ module rop_settings_cdc (
   logic acknowledge;
   logic wanted;
   logic capture;
+  logic accept;
+  logic [2:0] settle;
   logic group_clk;
 
   // fabric side
@@ -87,6 +101,7 @@ module rop_settings_cdc (
   );
 
   assign capture = request_synced && !acknowledge && capture_allow;
+  assign accept = capture && settle == 3'd0;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -94,26 +109,29 @@ module rop_settings_cdc (
       wanted <= 1'b1;
       received <= 1'b0;
       changed <= 1'b0;
+      settle <= SETTLE_CYCLES;
     end else begin
+      if (settle != 3'd0) begin
+        settle <= settle - 3'd1;
+      end
       if (capture) begin
         acknowledge <= 1'b1;
+      end else if (!request_synced) begin
+        acknowledge <= 1'b0;
+      end
+      if (accept) begin
         wanted <= 1'b0;
         received <= 1'b1;
         changed <= 1'b1;
-      end else begin
-        if (!request_synced) begin
-          acknowledge <= 1'b0;
-        end
-        if (loaded) begin
-          changed <= 1'b0;
-        end
+      end else if (loaded) begin
+        changed <= 1'b0;
       end
     end
   end
 
   rop_clock_gate u_group_gate (
     .clk(clk),
-    .enable(core_reset || capture),
+    .enable(core_reset || accept),
     .test_enable(scan_en),
     .gated_clk(group_clk)
   );
