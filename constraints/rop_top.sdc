@@ -102,9 +102,8 @@ set_output_delay {*}$fabric -max 1250 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
 
 # Reset pins
-# Both resets are asynchronous at the pin. Each enters its synchroniser, and
-# hresetn also the register file's address capture and hreadyout, and the
-# edge must settle within one core period.
+# Both resets are asynchronous at the pin. Each enters only its own
+# synchroniser, and the edge must settle within one core period.
 set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
 set_false_path -hold -from [get_ports {rst_n hresetn}]
 

@@ -308,8 +308,9 @@ only the synchroniser of its own domain, and after it all registers have a
 synchronous reset. While the synchronised reset of a domain is asserted,
 the clock gates in it are forced open. The clock must therefore run during
 reset, or the lanes are not reset at all. The path from each pin must
-settle within one core period (943 ps) and has no hold check. No minimum
-assertion time is given in the Interface or has been measured.
+settle within one core period (943 ps) and has no hold check. The minimum
+assertion time of each pin and the order of the two resets at power-up are
+in the Interface (Resets).
 
 .. list-table::
    :header-rows: 1
@@ -321,13 +322,14 @@ assertion time is given in the Interface or has been measured.
    * - ``rst_n``
      - ``clk``
      - The tile in progress is dropped, along with any output beat not yet
-       accepted. ``ex_ready``, ``su_ready``, ``pix_valid``, ``bank_rd_en``
+       accepted, and so are setup packets already accepted. ``ex_ready``, ``su_ready``, ``pix_valid``, ``bank_rd_en``
        and ``bank_wr_en`` fall at most eight core cycles after the pin
        falls. After release the core asks the register file for the
        settings and keeps ``ex_ready`` and ``su_ready`` low until they have
-       reached the lanes, and the first tile uses the committed settings.
-       The register file keeps its contents and answers AHB accesses
-       throughout, and ``TILES`` restarts from zero.
+       reached the lanes, and the first tile uses the settings committed by
+       the end of the reset. The register file keeps its contents and
+       answers AHB accesses throughout, and ``TILES`` and ``LAST_TILE``
+       restart from zero.
    * - ``hresetn``
      - ``hclk``
      - All registers return to their reset values and ``ERROR`` clears.
@@ -338,9 +340,10 @@ assertion time is given in the Interface or has been measured.
        its data phase until the reset ends, and is then performed. Outside
        such a data phase ``hreadyout`` stays high, during reset too.
 
-Note that after a core reset the block accepts no beat until the settings
-have crossed from the register file, so ``hclk`` must be running for
-``ex_ready`` and ``su_ready`` to rise. The compressor should also expect
+Note that after a core reset the block accepts no beat until a settings
+group sent after the reset has crossed from the register file, so ``hclk``
+must be running for ``ex_ready`` and ``su_ready`` to rise, and at power-up
+the two resets must come in the order that the Interface gives (Resets). The compressor should also expect
 the tile in progress at a core reset to end without its remaining beats.
 
 With ``scan_mode`` high the reset synchronisers of the top are bypassed and
@@ -431,8 +434,8 @@ Each stream is valid/ready, and ``ex_ready``, ``su_ready`` and
 relies on the following behaviour of its neighbours.
 
 - Each tile memory bank has a read port and a write port. It returns read
-  data two cycles after the address, and the old word when a read meets a
-  write to the same word. A tile uses at most 128 of the 256 words that the
+  data two cycles after the address. A read may return the word from before
+  or after a write to it in the read's address cycle. A tile uses at most 128 of the 256 words that the
   8-bit address reaches. Bank b belongs to lane b.
 - The compressor may drop ``pix_ready`` in any cycle for any time, and no
   beat is lost or repeated. Each tile leaves as 64 beats in span order, and

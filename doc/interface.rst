@@ -222,9 +222,10 @@ lanes and the output FIFO is empty, and the resolve pass starts once every
 write of the sample pass has reached the banks and the coarse entries.
 ``ex_ready`` and ``su_ready`` come straight from registers.
 
-The region table holds two tiles. A setup packet is accepted whenever a half
-is free, which includes during the other tile's passes, and is decoded in the
-background. Export beats wait (``ex_ready`` low) until their tile's setup
+The region table holds two tiles. A setup packet is taken once the map
+decoder is idle and the next half of the region table is free, which includes
+during the other tile's passes, and is decoded in the background. A decode
+takes nine cycles. Export beats wait (``ex_ready`` low) until their tile's setup
 packet is decoded and the previous tile's resolve pass has drained.
 
 A PIXEL merge writes every slot of its pixel, covered or not, so a word in
@@ -251,10 +252,10 @@ whole aligned word. An unmapped address reads zero and ignores writes.
 ``hresp`` is always OKAY. Accesses complete with no wait state, except after
 a fabric reset (see below).
 
-==========  =============  ======  ============  ==============================================
+==========  =============  ======  ============  ===============================================
 Offset      Name           Access  Reset         Fields
-==========  =============  ======  ============  ==============================================
-0x000       CTRL           RW      0x00000001    [0] ENABLE: start new tiles
+==========  =============  ======  ============  ===============================================
+0x000       CTRL           RW      0x00000001    [0] ENABLE: start new tiles, [31:1] read zero
 0x008       CLEAR          RW      0x00000000    clear colour, RGBA8
 0x010       W4X_LO         RW      0x00400040    staged 4x weights: [8:0] w0, [24:16] w1
 0x014       W4X_HI         RW      0x00400040    [8:0] w2, [24:16] w3
@@ -268,7 +269,11 @@ Offset      Name           Access  Reset         Fields
 0x048       TILES          R       0             tiles resolved since the core's reset
 0x04C       LAST_TILE      R       0             [15:0] tile number of the last resolved tile
 0x050       STATUS         R       0             [0] settings transfer pending, [1] core ready
-==========  =============  ======  ============  ==============================================
+==========  =============  ======  ============  ===============================================
+
+A tile counts in TILES and LAST_TILE once its 64th output beat has been
+accepted. STATUS [1], core ready, is 0 from a core reset until a settings
+group has been loaded into the lanes.
 
 Weight bits 15:9 and 31:25 read zero. A write to COMMIT checks each selected
 set on its own. A set is accepted when its weights sum to exactly 256, and a
@@ -276,10 +281,10 @@ set on its own. A set is accepted when its weights sum to exactly 256, and a
 refused set sets its ERROR bit and ACTIVE keeps the old set. The 1x set is
 fixed at 256, 0, 0, 0.
 
-The settings are CTRL, CLEAR and the three active sets. Whenever one of them
-changes, the whole group is sent to the core through a request and
-acknowledge handshake, and a change made while a transfer is pending is sent
-after it. The core applies the group it last received at the start of the
+The settings are CTRL, CLEAR and the three active sets. Every write to CTRL
+or CLEAR, and every commit that accepts a set, sends the whole group to the
+core through a request and acknowledge handshake, even when no value
+changes, and a group written while a transfer is pending is sent after it. The core applies the group it last received at the start of the
 next tile, or at once when no tile is in progress, so one tile never sees a
 mix of old and new settings. With ENABLE low the core starts no new tile. A
 tile already started runs to the end of its resolve pass, its export beats
@@ -291,7 +296,8 @@ they show the core's counts once more.
 
 The core's request for the settings is a level held until a group has
 arrived, so a second core reset before the first group arrives loses
-nothing. The core takes no new group while it is still sending the last one
+nothing. After a core reset the core takes only a group that the register
+file sent after the reset ended, and drops one sent earlier. The core takes no new group while it is still sending the last one
 to the lanes. After a fabric reset the register file starts its first
 transfer only once it has seen the acknowledge of any transfer cut short by
 the reset fall.
@@ -300,17 +306,25 @@ Resets
 ------
 
 Each reset pin is asynchronous at the pin and synchronised into its own
-domain, after which every register has a synchronous reset.
+domain, after which every register has a synchronous reset. Each reset pin
+must be held low for at least two cycles of its own clock. A shorter pulse
+may be ignored. Both clocks must run while their resets are asserted. At
+power-up ``hresetn`` must be low for at least three ``hclk`` cycles before
+``rst_n`` is released, or the core can take the power-up state of the
+settings handshake as a group.
 
 **Core reset alone** (``rst_n`` low, ``hresetn`` high). The tile in
-progress is dropped, along with any output beat not yet accepted. During the
+progress is dropped, along with any output beat not yet accepted. Setup
+packets already accepted are dropped as well, so the producer starts again
+with a setup packet. During the
 reset ``ex_ready``, ``su_ready``, ``pix_valid``, ``bank_rd_en`` and
 ``bank_wr_en`` are low, from at most eight core cycles after ``rst_n`` falls,
 since the pin first passes a synchroniser. After it the core asks the register file for the
 settings and keeps ``ex_ready`` and ``su_ready`` low until they have arrived
 and reached the lanes, so the first tile after a core reset already uses the
-committed settings. The register file keeps its contents and keeps
-answering AHB accesses throughout. TILES restarts from zero.
+settings committed by the end of the reset. The register file keeps its
+contents and keeps answering AHB accesses throughout. TILES and LAST_TILE
+restart from zero.
 
 **Fabric reset alone** (``hresetn`` low, ``rst_n`` high). Every register
 returns to its reset value and ERROR clears. The register file then sends the
@@ -330,17 +344,18 @@ Requests that meet
 ================================================  =========================================================
 Case                                              Outcome
 ================================================  =========================================================
-Bank read during a write to the same word         The tile memory returns the old word. The lane forwards
-                                                  the newer data, so merges stay ordered.
+Bank read during a write to the same word         A read may return the word from before or after a write
+                                                  to it in the read's address cycle. The lane forwards the
+                                                  newer data either way, so merges stay ordered.
 Overdraw of one pixel in consecutive beats        Both merges apply in beat order at full rate.
 Two quads of one beat on one pixel                Merged in slot order, over two cycles.
 Back-to-back coarse or seam writes to one entry   Both apply in order. The second takes the first's result
                                                   from the lane's forwarding path, with no stall.
 Weight commit racing a tile boundary              The order is free. The tile uses either the old or the new
                                                   group in full, and every later tile the new one.
-Setup packet during a pass                        Accepted into the free half of the region table and used
-                                                  by the next tile. With both halves in use ``su_ready``
-                                                  stays low.
+Setup packet during a pass                        Taken once the map decoder is idle and the next half of
+                                                  the region table is free, and used by the next tile. With
+                                                  both halves in use ``su_ready`` stays low.
 Export beat before its setup packet               Waits with ``ex_ready`` low.
 Access in the first cycle after a core reset      ``ex_ready`` and ``su_ready`` are low until the settings
                                                   have been reloaded, then the beat or packet is accepted.

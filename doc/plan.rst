@@ -246,10 +246,11 @@ written resolves to the clear colour. The written bits are cleared by a TILE
 operation at the start of each sample pass.
 
 Because a merge needs the old value, the order of merges matters. The tile
-memory returns read data two cycles after the address, and the old word when
-a read meets a write to the same address. Each lane compares its reads with
-its writes still in flight and forwards the newer data, so overdraw of one
-pixel in consecutive beats runs at full rate.
+memory returns read data two cycles after the address, and a read may return
+the word from before or after a write to it in the read's address cycle. Each
+lane compares its reads with its writes still in flight and forwards the
+newer data either way, so overdraw of one pixel in consecutive beats runs at
+full rate.
 
 Passes
 ------
