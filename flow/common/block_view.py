@@ -1,12 +1,14 @@
 #!/usr/bin/env python3
 """Write measured clock-to-output arcs into a block's Liberty view.
 
-Usage: block_view.py MODEL ARRIVALS VIEW
+Usage: block_view.py MODEL ARRIVALS SLACKS VIEW
 
 MODEL is write_timing_model's view, ARRIVALS the arrivals and slews that
-block_view.tcl measured at each load index, and VIEW the view to write.
-Each output's clock arc gets the latest arrivals, and a second arc from the
-same clock pin gets the earliest.
+block_view.tcl measured at each load index, SLACKS the inputs' worst slacks
+at each input transition, and VIEW the view to write. Each output's clock
+arc gets the latest arrivals, and a second arc from the same clock pin gets
+the earliest. Each input's setup and hold constraints become tables of its
+own transition.
 """
 
 import re
@@ -16,6 +18,9 @@ TABLE = re.compile(r'(cell_rise|rise_transition|cell_fall|fall_transition)\((\w+
                    r'index_1\("([^"]*)"\);\s*values\("([^"]*)"\);\s*\}')
 COLUMNS = {'cell_rise': ('rise', 0), 'rise_transition': ('rise', 1),
            'cell_fall': ('fall', 0), 'fall_transition': ('fall', 1)}
+CONSTRAINT = re.compile(r'(rise|fall)_constraint\(scalar\)\s*\{\s*values\("([^"]*)"\);\s*\}')
+CONSTRAINT_TYPES = {'setup_rising': 'max', 'hold_rising': 'min', 'setup_falling': 'max', 'hold_falling': 'min'}
+SLEW_TEMPLATE = 'block_view_input_slew'
 
 
 def fail(message):
@@ -53,6 +58,71 @@ def read_arrivals(path):
     return loads, arrivals
 
 
+def read_slacks(path):
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    if not lines or not lines[0].startswith('slews '):
+        fail(f'{path} does not begin with its slews')
+    if not lines[-1].startswith('end '):
+        fail(f'{path} ends early')
+    slews = [f'{float(value):.5f}' for value in lines[0].split()[1:]]
+    slacks = {}
+    for line in lines[1:-1]:
+        fields = line.split()
+        if len(fields) != 5:
+            fail(f'unreadable line in {path}: {line}')
+        port, rise_fall, min_max, slew = fields[0], fields[1], fields[2], f'{float(fields[3]):.5f}'
+        try:
+            value = float(fields[4])
+        except ValueError:
+            fail(f'unreadable slack in {path}: {line}')
+        # an input with no path of this kind reads as infinite
+        if abs(value) < 1e20:
+            slacks.setdefault((port, rise_fall, min_max), {})[slew] = value
+    return slews, slacks
+
+
+def constraint_groups(pin, port, slews, slacks):
+    """The pin's setup and hold groups as tables of its transition, or None to keep the writer's."""
+    groups = [(group.start(), block_end(pin, group.start())) for group in re.finditer(r'timing\(\)\s*\{', pin)]
+    checks = []
+    for start, stop in groups:
+        kind = re.search(r'timing_type\s*:\s*(\w+)\s*;', pin[start:stop])
+        if kind and kind.group(1) in CONSTRAINT_TYPES:
+            related = re.search(r'related_pin\s*:\s*"([^"]+)"\s*;', pin[start:stop])
+            checks.append((start, stop, CONSTRAINT_TYPES[kind.group(1)], related.group(1) if related else None))
+    if not checks:
+        return None
+    # The slacks can't be told apart by clock
+    if len({related for _, _, _, related in checks}) != 1:
+        return 'two clocks'
+
+    def table(match, min_max):
+        rise_fall, value = match.group(1), float(match.group(2))
+        measured = slacks.get((port, rise_fall, min_max), {})
+        if any(slew not in measured for slew in slews):
+            raise LookupError
+        base = measured[slews[0]]
+        values = ','.join(f'{value + base - measured[slew]:.5f}' for slew in slews)
+        return (f'{rise_fall}_constraint({SLEW_TEMPLATE}) {{\n          index_1("{", ".join(slews)}");\n'
+                f'          values("{values}");\n        }}')
+
+    pieces = []
+    position = 0
+    for start, stop, min_max, _ in checks:
+        try:
+            group, count = CONSTRAINT.subn(lambda match: table(match, min_max), pin[start:stop])
+        except LookupError:
+            return None
+        if count == 0:
+            return None
+        pieces.append(pin[position:start])
+        pieces.append(group)
+        position = stop
+    pieces.append(pin[position:])
+    return ''.join(pieces)
+
+
 def timing_group(group, port, min_max, loads, arrivals):
     """The clock arc group with the measured values of one analysis."""
     def replace(match):
@@ -75,23 +145,38 @@ def timing_group(group, port, min_max, loads, arrivals):
 
 
 def main():
-    if len(sys.argv) != 4:
-        fail('usage: block_view.py MODEL ARRIVALS VIEW')
-    model_path, arrivals_path, view_path = sys.argv[1:]
+    if len(sys.argv) != 5:
+        fail('usage: block_view.py MODEL ARRIVALS SLACKS VIEW')
+    model_path, arrivals_path, slacks_path, view_path = sys.argv[1:]
     with open(model_path) as handle:
         text = handle.read()
     loads, arrivals = read_arrivals(arrivals_path)
+    slews, slacks = read_slacks(slacks_path)
+    if not slews or float(slews[0]) != 0.0:
+        fail(f'{slacks_path} must start at the writer\'s input transition of 0')
 
     pieces = []
     position = 0
     outputs = 0
+    inputs = 0
     kept = []
+    kept_inputs = []
     for match in re.finditer(r'pin\("([^"]+)"\)\s*\{', text):
         if match.start() < position:
             continue
         port = match.group(1)
         end = block_end(text, match.start())
         pin = text[match.start():end]
+        if re.search(r'direction\s*:\s*input\s*;', pin):
+            rewritten = constraint_groups(pin, port, slews, slacks)
+            if rewritten == 'two clocks' or (rewritten is None and re.search(r'_constraint\(scalar\)', pin)):
+                kept_inputs.append(port)
+            elif rewritten is not None:
+                pieces.append(text[position:match.start()])
+                pieces.append(rewritten)
+                position = end
+                inputs += 1
+            continue
         if not re.search(r'direction\s*:\s*output\s*;', pin):
             continue
         groups = [(group.start(), block_end(pin, group.start())) for group in re.finditer(r'timing\(\)\s*\{', pin)]
@@ -124,6 +209,18 @@ def main():
         position = end
         outputs += 1
     pieces.append(text[position:])
+    text = ''.join(pieces)
+
+    # The transition template goes after the writer's own
+    templates = list(re.finditer(r'lu_table_template\(', text))
+    if inputs:
+        if not templates:
+            fail('the model has no table template')
+        after = block_end(text, templates[-1].start())
+        indent = text[text.rfind('\n', 0, templates[-1].start()) + 1:templates[-1].start()]
+        template = (f'\n{indent}lu_table_template({SLEW_TEMPLATE}) {{\n{indent}  variable_1 : constrained_pin_transition;\n'
+                    f'{indent}  index_1("{", ".join(slews)}");\n{indent}}}')
+        text = text[:after] + template + text[after:]
 
     measured = {port for port, _, _ in arrivals}
     if outputs + len(kept) != len(measured):
@@ -131,9 +228,13 @@ def main():
     if kept:
         print(f'block_view: {len(kept)} outputs with arcs from two clocks keep the writer\'s tables: '
               + ' '.join(kept[:10]))
+    if kept_inputs:
+        print(f'block_view: {len(kept_inputs)} inputs keep the writer\'s single constraints: '
+              + ' '.join(kept_inputs[:10]))
     with open(view_path, 'w') as handle:
-        handle.write(''.join(pieces))
-    print(f'block_view: {view_path}: {outputs} outputs with latest and earliest arcs at {len(loads)} loads')
+        handle.write(text)
+    print(f'block_view: {view_path}: {outputs} outputs with latest and earliest arcs at {len(loads)} loads, '
+          f'{inputs} inputs with constraints at {len(slews)} transitions')
 
 
 if __name__ == '__main__':

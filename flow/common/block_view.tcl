@@ -12,12 +12,42 @@
 # the writer's tables, and the earliest go into a second arc from the same
 # clock pin, which min analysis takes because it is the smaller. The
 # session must hold one corner only.
+#
+# The writer also gives each input's setup and hold constraints as single
+# values at an input transition of 0, while a top drives a lane's inputs
+# through long wires (62 ps of setup at 300 ps, flat against the view). We
+# time the inputs at several transitions in the same session and write the
+# constraints as tables of the constrained pin's transition, each point the
+# writer's value moved by the change in the port's worst slack.
 
 set ::block_view_rewriter [file join [file dirname [file normalize [info script]]] block_view.py]
+
+set ::block_view_input_slews {0 10 20 40 80 160 320}
 
 proc write_block_view {library path} {
   set_load 0 [all_outputs]
   write_timing_model -library_name $library $path.model
+
+  # Input slacks at each transition, before the input delays go
+  set inputs [all_inputs -no_clocks]
+  set table [open $path.slacks w]
+  puts $table "slews $::block_view_input_slews"
+  foreach slew $::block_view_input_slews {
+    set_input_transition $slew $inputs
+    sta::worst_slack_cmd max
+    foreach port $inputs {
+      set pin [sta::get_port_pin $port]
+      foreach rise_fall {rise fall} {
+        foreach min_max {max min} {
+          puts $table [format "%s %s %s %s %s" [get_full_name $port] $rise_fall $min_max $slew \
+            [get_property $pin slack_${min_max}_$rise_fall]]
+        }
+      }
+    }
+  }
+  puts $table "end [llength $inputs] inputs"
+  close $table
+  set_input_transition 0 $inputs
 
   # Load indices of the writer's tables, which follow each output's driver,
   # and three more in each interval, evenly spaced on a log scale. An arrival
@@ -71,6 +101,6 @@ proc write_block_view {library path} {
   puts $table "end [llength $outputs] outputs"
   close $table
 
-  exec python3 $::block_view_rewriter $path.model $path.arrivals $path >@ stdout 2>@ stderr
-  file delete $path.model $path.arrivals
+  exec python3 $::block_view_rewriter $path.model $path.arrivals $path.slacks $path >@ stdout 2>@ stderr
+  file delete $path.model $path.arrivals $path.slacks
 }
