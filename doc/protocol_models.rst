@@ -160,12 +160,20 @@ acknowledge, raises the resend request, returns the core's group and the
 lanes' words to the reset values and holds the core not ready until a group
 has reached the lanes.
 
+After a core reset the core is settling. It acknowledges and drops every
+transfer that it captures while settling and keeps its resend request high,
+so the register file sends its group again. Settling ends only once a request
+that was up when the reset ended has been captured and dropped, or has fallen
+and the core has seen it low. After that the core takes the next transfer as
+received.
+
 It checks that the core never captures the holding register while it may be
-changing, that the lanes never hold words of two groups between tiles, that
-no acknowledge or request edge arrives in a state that does not expect it,
-that both sides hold the same group whenever the handshake is quiet, and
-(liveness) that from every state the handshake can settle with the core
-ready.
+changing, that the group the core takes after a core reset was loaded into
+the holding register after that reset, that the lanes never hold words of
+two groups between tiles, that no acknowledge or request edge arrives in a
+state that does not expect it, that both sides hold the same group whenever
+the handshake is quiet, and (liveness) that from every state the handshake
+can settle with the core ready.
 
 What we decided:
 
@@ -180,6 +188,13 @@ What we decided:
 - The resend request is a level, and the register file sends whenever it is
   high and no transfer is pending, so a second core reset before the first
   resend can't be lost.
+- In the RTL settling is ``SETTLE_CYCLES`` (7 ``clk`` cycles after the core
+  reset). A request that was up when the reset ended is captured within four
+  ``clk`` edges whatever the two clock periods (two synchroniser stages, one
+  edge for a metastable first stage and the capture edge). The model has no
+  cycles, so it lets settling end at any time after that request has been
+  captured or has gone, and never before. Any later request comes from a
+  transfer loaded after the reset ended.
 
 The model leaves out cycle timing, the contents of the group (three values),
 the status path back to the register file and the AHB side.
@@ -187,20 +202,27 @@ the status path back to the register file and the AHB side.
 Results
 -------
 
-The figures come from one ``make model`` run with two threads.
+The figures come from one ``make model`` run with two threads (model-2).
 
 ==================  ==========  ===========  ======  ========
 Model               States      Rules fired  Time    Result
 ==================  ==========  ===========  ======  ========
-lane_merge          1,761,536   17,247,744   148 s   no error
-coarse_scoreboard   1,662,659   10,640,753   86 s    no error
-settings_transfer   5,032       30,441       < 1 s   no error
+lane_merge          1,761,536   17,247,744   103 s   no error
+coarse_scoreboard   1,662,659   10,640,753   66 s    no error
+settings_transfer   6,122       37,012       < 1 s   no error
 ==================  ==========  ===========  ======  ========
 
-The times are the verifiers' own. The whole target, with the nine seeded
-faults, took 4 min 48 s. Separate runs of the two lane layouts gave 1,466,016
-and 295,520 states. None of the three models found a fault in the RTL or the
-interface.
+The times are the verifiers' own. The whole target, with the ten seeded
+faults, took 3 min 24 s. Separate runs of the two lane layouts gave 1,466,016
+and 295,520 states.
+
+The check on the group taken after a core reset fails on the settings model
+as it was before settling was added. A copy of that model with only the check
+added, run once with one thread, gave the same counterexample as the settle
+fault below, in which the core takes the group that the register file loaded
+before the core reset. This is the fault that ``SETTLE_CYCLES`` removes from
+the RTL. With settling, none of the three models found a fault in the RTL or
+the interface.
 
 Seeded faults and counterexamples
 ---------------------------------
@@ -219,6 +241,7 @@ settings_transfer.guard    reset ends before the core sees the request     core 
 settings_transfer.recover  register file idle straight after its reset     acknowledge while idle
 settings_transfer.load     capture allowed while settings words go out     lanes hold a mix of two groups
 settings_transfer.holding  fabric reset loads the holding register         core captures a holding register in change
+settings_transfer.settle   core accepts while settling                     core accepts a group loaded before its reset
 =========================  ==============================================  =================================================
 
 The counterexamples below are the shortest ones, from runs with one thread.
@@ -240,18 +263,24 @@ first operation taken, and the lane model starts with every pixel written.
   the reset ends before the core has seen the request fall, send again, and
   the core captures on the old request edge.
 - settings_transfer.recover: send, the core sees the request, fabric reset,
-  the core captures the old group and acknowledges, sees the request fall,
-  the reset ends, and the register file sees the old acknowledge while idle.
+  the core captures and acknowledges, sees the request fall, the reset ends,
+  and the register file sees the old acknowledge while idle.
 - settings_transfer.load: the reset values received, group 1 committed and
   sent, tile start, first settings word, the core captures group 1, second
   settings word.
 - settings_transfer.holding: commit group 1, send, the core sees the
   request, a fabric reset loads the reset values into the holding register,
   and the core captures.
+- settings_transfer.settle: the reset values sent, core reset, the core sees
+  the request and takes the group that was loaded before the reset as
+  received.
 
 The bench replays each of them as a directed sequence checked against the
 reference model: the two lane_merge cases at 4x, 2x and 1x in
 test=forwarding, the three coarse_scoreboard cases in test=seams, guard,
 recover and holding as eight fabric resets across a settings transfer in
 test=resets, and load as a commit swept across a tile's settings load in
-test=registers. All pass on the RTL of commit 531209e.
+test=registers. All pass on the RTL of commit 531209e. The settle case ends
+with the register file's own group in the core, so the bench sees it only
+when a commit falls between the send and the end of the core reset, as in
+test=reset_settings.

@@ -17,7 +17,8 @@ MODEL_FAULTS := \
   settings_transfer.guard \
   settings_transfer.recover \
   settings_transfer.load \
-  settings_transfer.holding
+  settings_transfer.holding \
+  settings_transfer.settle
 
 fault_edit.lane_merge.history := s/^  HISTORY : 2;/  HISTORY : 1;/
 fault_edit.lane_merge.newest := s/^      entry.newest\[s\] := same_word.*/      entry.newest[s] := false;/
@@ -28,6 +29,7 @@ fault_edit.settings_transfer.guard := s/^  fabric_state = RESETTING & !req_seen/
 fault_edit.settings_transfer.recover := s/^  fabric_state := RECOVER;/  fabric_state := IDLE;/
 fault_edit.settings_transfer.load := s/^  core_state = LISTEN & req_seen & applying = WORDS/  core_state = LISTEN \& req_seen/
 fault_edit.settings_transfer.holding := s/^  group := RESET_GROUP;/&\n  load_holding(RESET_GROUP);/
+fault_edit.settings_transfer.settle := s/^  if !settling then/  if true then/
 
 .PHONY: model model-steps $(MODEL_NAMES:%=model-run-%) $(MODEL_FAULTS:%=model-fault-%)
 

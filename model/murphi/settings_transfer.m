@@ -25,6 +25,7 @@ var
 
   -- core, clk
   core_state : core_state_t;
+  settling : boolean;
   req_seen : boolean;
   ack : boolean;
   need : boolean;
@@ -38,6 +39,12 @@ var
   holding_stable : boolean;
   req_seen_current : boolean;
 
+  -- request up when the core reset ended, until the core captures
+  request_at_reset : boolean;
+
+  -- holding register loaded since the last core reset
+  holding_fresh : boolean;
+
 procedure load_holding(value : group_t);
 begin
   if isundefined(holding) then
@@ -46,6 +53,7 @@ begin
     holding_stable := false;
   end;
   holding := value;
+  holding_fresh := true;
 end;
 
 procedure fabric_reset();
@@ -61,6 +69,9 @@ end;
 procedure core_reset();
 begin
   core_state := LISTEN;
+  settling := true;
+  request_at_reset := req;
+  holding_fresh := false;
   req_seen := false;
   req_seen_current := false;
   ack := false;
@@ -183,11 +194,26 @@ rule "capture"
 ==>
 begin
   assert holding_stable & req_seen_current "core captures a holding register in change";
-  received := holding;
-  received_valid := true;
-  need := false;
+  if !settling then
+    assert holding_fresh "core accepts a group loaded before its reset";
+    received := holding;
+    received_valid := true;
+    need := false;
+  end;
+  request_at_reset := false;
   ack := true;
   core_state := ACKED;
+end;
+
+-- The settling window outlasts the request synchroniser and the capture that
+-- follows it, so settling ends only once a request that was up when the core
+-- reset ended has been captured, or has fallen with the core's copy low.
+rule "settling ends"
+  settling & (!request_at_reset | !req & !req_seen)
+==>
+begin
+  settling := false;
+  request_at_reset := false;
 end;
 
 rule "release"
