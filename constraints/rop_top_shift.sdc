@@ -52,11 +52,32 @@ set_output_delay {*}$fabric -max 3000 $fabric_outputs
 set_output_delay {*}$fabric -min 0 $fabric_outputs
 
 # Crossings between clk and hclk
-# The two shift clocks come from separate pins with no phase relation. A
-# chain that passes from one domain to the other does so through a lockup
-# latch, and functional crossings enter synchronisers, so each crossing must
-# settle within one core period and has no hold relation.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+# In shift hclk rises with clk, both at the shift period. Chain 0 passes from
+# its last clk register through the lockup latch scan_lockup, which is
+# transparent while clk is low, into the hclk registers, so that hop is a
+# synchronous path under that relation: setup from the latch's opening edge
+# to the next hclk edge, and hold against the hclk edge at which the latch
+# closes. It has no exception. Every other crossing enters a synchroniser,
+# or a register loaded only after a handshake, as in the functional mode, so
+# it must settle within one core period and has no hold relation. The
+# exceptions from clk name its registers but the latch; before the chains
+# are stitched there is no latch, and they name the clock.
+set lockup [get_cells -quiet scan_lockup]
+if {[llength $lockup]} {
+  set core_sources {}
+  foreach register [all_registers -cells -clock clk] {
+    if {[get_full_name $register] ne "scan_lockup"} {
+      lappend core_sources $register
+    }
+  }
+} else {
+  set core_sources [get_clocks clk]
+}
+# Core to fabric crossings but chain 0's hop: one core period, no hold
+set_max_delay 943 -ignore_clock_latency -from $core_sources -to [get_clocks hclk]
+# Core to fabric crossings but chain 0's hop: the hold check is left out
+set_false_path -hold -from $core_sources -to [get_clocks hclk]
+# Fabric to core crossings: one core period, no hold
 set_max_delay 943 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+# Fabric to core crossings: the hold check is left out
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

@@ -87,5 +87,7 @@ checks-faults:
 	  --replace rtl/rop_output_fifo.sv=$(CHECKS_FAULT_FIFO) || { echo "reset fault: not caught"; exit 1; }
 	@! $(PYTHON) $(CHECKS_SCRIPTS)/scan_flush.py $(CHECKS_CASES)/scan_gate_without_test_enable.v \
 	  --work $(CHECKS_WORK)/faults/scan || { echo "scan fault: not caught"; exit 1; }
+	@! $(PYTHON) $(CHECKS_SCRIPTS)/scan_flush.py $(CHECKS_CASES)/scan_lockup_hop.v --hclk-offset-ns 5.2 \
+	  --work $(CHECKS_WORK)/faults/scan_hop || { echo "scan hop fault: not caught"; exit 1; }
 	@! $(PYTHON) $(CHECKS_SCRIPTS)/vt_mix.py $(CHECKS_CASES)/slvt_heavy.v || { echo "SLVT fault: not caught"; exit 1; }
 	@echo "every fault caught"

@@ -1,6 +1,10 @@
 """Scan shift flush through every chain of a netlist or database.
 
-Usage: scan_flush.py DESIGN [--lane LANE] [--work DIR]
+Usage: scan_flush.py DESIGN [--lane LANE] [--work DIR] [--hclk-offset-ns T]
+
+With --hclk-offset-ns, hclk rises T ns after clk (before it, for a negative
+T) instead of with it. Each chain's output is strobed on the falling edge of
+the clock of its last flop, as a tester strobes a port of that domain.
 """
 
 import argparse
@@ -37,6 +41,7 @@ class Chains:
         self.blocks = blocks or {}
         self.ports = {netlist.net(bit): bit for bit in netlist.port_bits("output") if bit.startswith("scan_out[")}
         self.chains = []
+        self.clocks = []
         self.broken = []
         self.visited = set()
         self.block_chains = set()
@@ -77,6 +82,7 @@ class Chains:
         length = 0
         parity = 0
         latches = 0
+        last_flop = None
         while True:
             stops = self._stops(net)
             if len(stops) != 1:
@@ -98,6 +104,7 @@ class Chains:
                     self.broken.append(f"chain {chain} meets {name} twice")
                     return
                 self.visited.add(name)
+                last_flop = name
                 length += 1
                 parity ^= 1
                 net = netlist.instances[name][1].get("QN")
@@ -125,6 +132,26 @@ class Chains:
                 self.broken.append(f"chain {chain} has more than one lockup latch")
                 return
         self.chains.append((length, parity))
+        self.clocks.append(self.clock_of(last_flop) if last_flop else CLOCKS[0])
+
+    def clock_of(self, flop):
+        """The clock port that reaches a flop's clock pin through buffers and clock gates."""
+        drivers = {}
+        for name, (cell, pins) in self.netlist.instances.items():
+            for pin in ("Y", "GCLK"):
+                if pin in pins:
+                    drivers[self.netlist.net(pins[pin])] = (cell, pins)
+        net = self.netlist.net(self.netlist.instances[flop][1]["CLK"])
+        for _ in range(200):
+            for clock in CLOCKS:
+                if clock in self.netlist.directions and net == self.netlist.net(clock):
+                    return clock
+            cell, pins = drivers.get(net, (None, {}))
+            source = pins.get("CLK") if cell and cell.startswith("ICG") else pins.get("A")
+            if source is None:
+                break
+            net = self.netlist.net(source)
+        raise SystemExit(f"SCAN FLUSH FAIL: the clock of {flop} reaches no clock port")
 
     def flops(self):
         return [name for name, (cell, _) in self.netlist.instances.items() if SCAN_FLOP.match(cell)]
@@ -157,7 +184,7 @@ def stand_in(lane, path):
     Path(path).write_text("\n".join(lines))
 
 
-def bench(netlist, chains, path):
+def bench(netlist, chains, clocks, path, hclk_offset_ns=0.0):
     """Testbench: clocks, inputs held, one stream into each chain, checked at its output."""
     count = len(chains)
     total = max(length for length, _ in chains) + STREAM + 2
@@ -185,7 +212,6 @@ def bench(netlist, chains, path):
         "  integer first [0:CHAINS-1];",
         "  integer chain;",
         "  integer cycle;",
-        "  reg expected;",
         "",
         "  function automatic stimulus(input integer at);",
         "    if (at < 16)",
@@ -195,9 +221,33 @@ def bench(netlist, chains, path):
         "  endfunction",
         "",
     ]
+    # clk's first rising edge at half a period; hclk's moved by the offset
+    delays = {"clk": PERIOD_NS / 2, "hclk": PERIOD_NS / 2 + hclk_offset_ns}
     for clock in CLOCKS:
         if clock in netlist.directions:
-            lines.append(f"  always #{PERIOD_NS / 2} {clock} = ~{clock};")
+            lines.append(f"  initial begin #{delays[clock]:.3f}; forever begin {clock} = ~{clock}; #{PERIOD_NS / 2}; end end")
+    # one strobe a clock, on its falling edge
+    for clock in CLOCKS:
+        members = [index for index, chain_clock in enumerate(clocks) if chain_clock == clock]
+        if not members:
+            continue
+        lines += [
+            "",
+            f"  integer {clock}_cycle = 0;",
+            f"  always @(negedge {clock}) begin",
+            f"    {clock}_cycle = {clock}_cycle + 1;",
+        ]
+        for index in members:
+            lines += [
+                f"    if ({clock}_cycle >= length[{index}] && {clock}_cycle < TOTAL) begin",
+                f"      if (scan_out[{index}] !== (stimulus({clock}_cycle - length[{index}]) ^ parity[{index}])) begin",
+                f"        errors[{index}] = errors[{index}] + 1;",
+                f"        if (first[{index}] < 0)",
+                f"          first[{index}] = {clock}_cycle;",
+                "      end",
+                "    end",
+            ]
+        lines.append("  end")
     lines += [
         "",
         "  initial begin",
@@ -213,18 +263,10 @@ def bench(netlist, chains, path):
         "",
         "    for (cycle = 1; cycle < TOTAL; cycle = cycle + 1) begin",
         "      @(negedge clk);",
-        "      for (chain = 0; chain < CHAINS; chain = chain + 1) begin",
-        "        if (cycle >= length[chain]) begin",
-        "          expected = stimulus(cycle - length[chain]) ^ parity[chain];",
-        "          if (scan_out[chain] !== expected) begin",
-        "            errors[chain] = errors[chain] + 1;",
-        "            if (first[chain] < 0)",
-        "              first[chain] = cycle;",
-        "          end",
-        "        end",
+        "      for (chain = 0; chain < CHAINS; chain = chain + 1)",
         "        scan_in[chain] = stimulus(cycle);",
-        "      end",
         "    end",
+        f"    #{PERIOD_NS:g};",
         "",
         "    for (chain = 0; chain < CHAINS; chain = chain + 1)",
         '      $display("CHAIN %0d length %0d mismatches %0d first %0d", chain, length[chain], errors[chain], first[chain]);',
@@ -244,7 +286,11 @@ def main():
     parser.add_argument("design")
     parser.add_argument("--lane", help="database or netlist of the hardened lane inside DESIGN")
     parser.add_argument("--work", default="build/checks/scan")
+    parser.add_argument("--hclk-offset-ns", type=float, default=0.0,
+                        help="hclk's rising edge this long after clk's (negative: before)")
     arguments = parser.parse_args()
+    if not -PERIOD_NS / 2 < arguments.hclk_offset_ns < PERIOD_NS:
+        raise SystemExit(f"--hclk-offset-ns must lie above -{PERIOD_NS / 2:g} and below {PERIOD_NS:g}")
 
     work = Path(arguments.work)
     work.mkdir(parents=True, exist_ok=True)
@@ -282,7 +328,7 @@ def main():
         raise SystemExit("SCAN FLUSH FAIL: chains don't trace")
 
     sources += asap7_cells.write_wrappers(asap7_cells.used_cells(netlist.path), work / "cells.v")
-    total = bench(netlist, chains.chains, work / "scan_flush_tb.v")
+    total = bench(netlist, chains.chains, chains.clocks, work / "scan_flush_tb.v", arguments.hclk_offset_ns)
     simulation = work / "scan_flush.vvp"
     compile_result = subprocess.run(["iverilog", "-g2012", "-o", str(simulation), "-s", "scan_flush_tb",
                                      str(work / "scan_flush_tb.v"), str(netlist.path)] + sources,
@@ -300,12 +346,13 @@ def main():
     for chain, length, mismatches, first in results:
         inversions = chains.chains[int(chain)][1]
         verdict = "flushed" if mismatches == "0" else f"{mismatches} wrong bits, first at cycle {first}"
-        print(f"  chain {chain}: {length} flops, output {'inverted' if inversions else 'true'}, {verdict}")
+        print(f"  chain {chain}: {length} flops, output {'inverted' if inversions else 'true'} "
+              f"on {chains.clocks[int(chain)]}, {verdict}")
         flushed += mismatches == "0"
     if "FLUSH DONE" not in run.stdout:
         print(run.stdout[-2000:], run.stderr[-2000:])
         flushed = 0
-    print(f"  {total} shift cycles at {PERIOD_NS:g} ns")
+    print(f"  {total} shift cycles at {PERIOD_NS:g} ns, hclk rising {arguments.hclk_offset_ns:+g} ns from clk")
     print(f"FIGURE scan_chains_flushed {flushed}")
     expected = len(chains.chains) + len(chains.broken)
     if flushed != expected or off_chain or missing:
