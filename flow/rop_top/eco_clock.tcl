@@ -9,6 +9,72 @@
 
 set ::clock_balance::fixed_step {slow 18.1e-12 fast 10.4e-12}
 
+# Balance buffers in a chain straight ahead of a leaf net's driver, nearest
+# the driver first
+proc ::clock_balance::padding_above {net} {
+  set chain {}
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [set input [[$driver getInst] findITerm A]] eq "NULL"} {
+    return $chain
+  }
+  set net [$input getNet]
+  while {$net ne "NULL" && [llength [$net getITerms]] == 2} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![regexp {^clk_balance_\d+$} [$inst getName]]} {
+      break
+    }
+    lappend chain $inst
+    set net [[$inst findITerm A] getNet]
+  }
+  return $chain
+}
+
+# Worst setup slack of a leaf's registers, on the paths they launch and on
+# those they capture, in seconds
+proc ::clock_balance::register_slacks {net} {
+  set launch 1.0
+  set capture 1.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isSequential]} {
+      continue
+    }
+    foreach pin [get_pins -quiet [$inst getName]/*] {
+      set slack [get_property $pin slack_max]
+      if {$slack eq "" || abs($slack) > 1e20 || [get_property $pin is_clock]} {
+        continue
+      }
+      set seconds [sta::time_ui_sta $slack]
+      if {[get_property $pin direction] eq "output"} {
+        set launch [expr {min($launch, $seconds)}]
+      } else {
+        set capture [expr {min($capture, $seconds)}]
+      }
+    }
+  }
+  return [list $launch $capture]
+}
+
+proc ::clock_balance::remove_buffer {buffer} {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
 proc balance_routed_clock {middles} {
   set step $::clock_balance::fixed_step
   set block [ord::get_db_block]
@@ -62,14 +128,34 @@ proc balance_routed_clock {middles} {
     dict set gate_buffers $gate $buffers
   }
 
-  # Leaf nets, with their gate's padding counted in
+  # Leaf nets, with their gate's padding counted in. A leaf that the tree
+  # stage padded and that ended late, since repair buffered its clock wire
+  # after the balance, loses padding where the paths it launches are within
+  # 60 ps of setup and those it captures can give the time: top-22's u_issue
+  # leaf came out of the tree stage 126 ps after the target, behind four
+  # balance buffers, and launched the worst setup path, into a clock gate's
+  # enable.
   set leaf_buffers [dict create]
+  set removals [dict create]
+  set back [dict map {corner time} $step {expr {-$time}}]
   dict for {key leaf} $table {
     set gate [dict get $leaf gate]
     set shift [expr {$gate ne "none" && [dict exists $gate_buffers $gate] ? [dict get $gate_buffers $gate] : 0}]
     set means [dict map {corner time} [dict get $leaf means] {expr {$time + $shift * [dict get $step $corner]}}]
     if {[dict get $means slow] < [dict get $target slow] - 20e-12} {
       dict set leaf_buffers $key [::clock_balance::count_for $means $target $step]
+    } elseif {[dict get $means slow] > [dict get $target slow] + 20e-12} {
+      set chain [::clock_balance::padding_above [dict get $leaf net]]
+      lassign [::clock_balance::register_slacks [dict get $leaf net]] launch capture
+      set count 0
+      if {[llength $chain] && $launch < 60e-12} {
+        set spare [expr {int(floor(($capture - 20e-12) / [dict get $step slow]))}]
+        set count [expr {max(0, min([llength $chain], $spare, [::clock_balance::count_for $means $target $back]))}]
+      }
+      if {$count > 0} {
+        dict set removals $key [lrange $chain 0 [expr {$count - 1}]]
+        dict set leaf_buffers $key [expr {-$count}]
+      }
     }
   }
 
@@ -100,9 +186,16 @@ proc balance_routed_clock {middles} {
     }
   }
   set leaf_total 0
+  set leaf_removed 0
+  dict for {key chain} $removals {
+    foreach buffer $chain {
+      ::clock_balance::remove_buffer $buffer
+      incr leaf_removed
+    }
+  }
   dict for {key buffers} $leaf_buffers {
     set driver [[dict get $table $key net] getFirstOutput]
-    if {$buffers == 0 || $driver eq "NULL"} {
+    if {$buffers <= 0 || $driver eq "NULL"} {
       continue
     }
     set input [[$driver getInst] findITerm A]
@@ -114,7 +207,8 @@ proc balance_routed_clock {middles} {
       incr leaf_total $buffers
     }
   }
-  utl::info FLW 195 "routed clock balance: $gate_total buffers on gates, $leaf_total on leaf nets"
+  utl::info FLW 195 "routed clock balance: $gate_total buffers on gates, $leaf_total on leaf nets,\
+    $leaf_removed taken off [dict size $removals] late leaf nets"
 
   # Lane branch against the top's mean
   set pad_top [expr {[tcl::mathop::+ {*}[dict values $offsets]] < 0}]
