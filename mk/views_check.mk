@@ -12,7 +12,7 @@ VIEWS_ARCS_TIMEOUT ?= 1800
 
 views_check_need = @test -d $(1) || { echo "$(2): $(1) is missing; make views collects the views"; exit 1; }
 
-.PHONY: views-check views-check-fault views-check-fault-arc
+.PHONY: views-check views-check-fault views-check-fault-arc views-check-fault-constraint
 
 # The views as make views left them, which this never rebuilds: each level
 # in OpenROAD once a corner, a session each, and its GDS in KLayout. At each
@@ -87,3 +87,21 @@ views-check-fault-arc:
 	@grep -q '^  min_[a-z]* cxw_out\[1\]: view' $(VIEWS_CHECK_MOVED)/check/rop_lane_slow_arcs.txt \
 	  || { echo "views-check-fault-arc: the check failed, but not on the moved arc"; exit 1; }
 	@echo "views-check-fault-arc: moved arc caught"
+
+# Fault: the lane's slow view with one input's hold constraint 5 ps lower
+# at a 320 ps input transition
+VIEWS_CHECK_LOWERED = $(VIEWS_CHECK_LOGS)/lowered
+
+views-check-fault-constraint:
+	$(call views_check_need,$(VIEWS_DIR)/rop_lane,$@)
+	rm -rf $(VIEWS_CHECK_LOWERED)
+	mkdir -p $(VIEWS_CHECK_LOWERED)/rop_lane
+	ln -s $(abspath $(VIEWS_DIR))/rop_lane/* $(VIEWS_CHECK_LOWERED)/rop_lane/
+	rm $(VIEWS_CHECK_LOWERED)/rop_lane/rop_lane_slow.lib
+	$(PYTHON) $(VIEWS_CHECK_CASES)/move_constraint.py $(VIEWS_DIR)/rop_lane/rop_lane_slow.lib \
+	  'op_data[8]' 5.0 > $(VIEWS_CHECK_LOWERED)/rop_lane/rop_lane_slow.lib
+	@! $(MAKE) --no-print-directory views-check VIEWS_DIR=$(VIEWS_CHECK_LOWERED) VIEWS_CHECK_LEVELS=rop_lane \
+	  VIEWS_CHECK_CORNERS=slow || { echo "views-check-fault-constraint: lowered constraint not caught"; exit 1; }
+	@grep -q '^  hold_[a-z]*_320 op_data\[8\]: view' $(VIEWS_CHECK_LOWERED)/check/rop_lane_slow_arcs.txt \
+	  || { echo "views-check-fault-constraint: the check failed, but not on the lowered constraint"; exit 1; }
+	@echo "views-check-fault-constraint: lowered constraint caught"

@@ -62,7 +62,7 @@ def main():
             failures.append(f'{kind} {port}: view {view[key]:.2f}, netlist {netlist[key]:.2f} ps')
         elif kind.startswith('min_') and difference > HOLD_OPTIMISM_PS:
             failures.append(f'{kind} {port}: the view is {difference:.2f} ps later than the netlist')
-        elif kind == 'hold' and -difference > HOLD_OPTIMISM_PS:
+        elif kind.startswith('hold') and -difference > HOLD_OPTIMISM_PS:
             failures.append(f'{kind} {port}: the view is {-difference:.2f} ps smaller than the netlist')
         low, high = worst.get(kind, ((difference, port), (difference, port)))
         worst[kind] = (min(low, (difference, port)), max(high, (difference, port)))

@@ -6,8 +6,9 @@
 # latency, no uncertainty and no derate, and a 0 ps edge at each clock port.
 # The top's netlist links the lanes' netlists and reads their SPEF.
 #
-#   ARC setup|hold INPUT PS      constraint against the input's clock
-#   ARC max|min_rise|fall OUTPUT PS   arrival after the clock edge
+#   ARC setup|hold_rise|fall_SLEW INPUT PS   constraint against the input's
+#                                            clock at that input transition
+#   ARC max|min_rise|fall OUTPUT PS          arrival after the clock edge
 
 set views $::env(VIEWS_DIR)
 set level $::env(VIEWS_LEVEL)
@@ -92,26 +93,44 @@ proc arc {kind port value} {
   incr ::arcs
 }
 
-# Inputs: the SDC's budgets taken back out of each worst slack
+# Inputs: the SDC's budgets taken back out of each port's worst slack, at
+# transitions across the views' tables. One timing update serves every port
+# at a transition, since a port's slack is the worst of the paths from it.
+# A port that reaches no pin (the lane's scan_mode) has no check to list.
+set data_inputs {}
 foreach port [get_ports -filter "direction == input" *] {
-  if {[get_full_name $port] in $clock_names} {
-    continue
+  set net [get_nets -quiet [get_full_name $port]]
+  if {[get_full_name $port] ni $clock_names && [llength $net]
+      && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    lappend data_inputs $port
   }
-  foreach {kind min_max} {setup max hold min} {
-    set path_end [find_timing_paths -from $port -path_delay $min_max]
-    if {![llength $path_end] || ![$path_end is_check]} {
-      continue
-    }
-    set slack [sta::time_sta_ui [$path_end slack]]
-    set budget [sta::time_sta_ui [[[$path_end path] start_path] arrival]]
-    if {$kind eq "setup"} {
-      set period [sta::time_sta_ui [[$path_end target_clk] period]]
-      arc setup $port [expr {$period - $budget - $slack}]
-    } else {
-      arc hold $port [expr {-$budget - $slack}]
+}
+foreach slew {0 40 160 320} {
+  set_input_transition $slew $data_inputs
+  sta::worst_slack_cmd max
+  foreach port $data_inputs {
+    set pin [sta::get_port_pin $port]
+    set vertex [lindex [$pin vertices] 0]
+    foreach rise_fall {rise fall} {
+      foreach {kind min_max} {setup max hold min} {
+        set slack [get_property $pin slack_${min_max}_$rise_fall]
+        set path [sta::vertex_worst_arrival_path_rf $vertex $rise_fall $min_max]
+        if {$path eq "NULL" || abs($slack) > 1e20} {
+          continue
+        }
+        set budget [sta::time_sta_ui [$path arrival]]
+        if {$kind eq "setup"} {
+          set clock [lindex [$path tag] 3]
+          set period [get_property [get_clocks $clock] period]
+          arc ${kind}_${rise_fall}_$slew $port [expr {$period - $budget - $slack}]
+        } else {
+          arc ${kind}_${rise_fall}_$slew $port [expr {-$budget - $slack}]
+        }
+      }
     }
   }
 }
+set_input_transition 0 $data_inputs
 
 # Outputs: register launches only, each transition apart
 unset_input_delay [all_inputs]
