@@ -30,10 +30,10 @@ CHECKS_TOP_LATEST ?= $(call checks_newest,$(CHECKS_TOP_RESULTS),$(CHECKS_FLOORPL
 
 checks_need = @test -n "$(1)" -a -f "$(1)" || { echo "$(2): no database or netlist to check"; exit 1; }
 
-.PHONY: checks check-reset-top check-reset-lane check-scan-lane check-scan-top \
+.PHONY: checks check-reset-top check-reset-lane check-scan-lane check-scan-top check-scan-top-skew \
         check-vt-lane check-vt-top check-lane-utilization check-top-channels checks-faults
 
-checks: check-reset-top check-reset-lane check-scan-lane check-scan-top \
+checks: check-reset-top check-reset-lane check-scan-lane check-scan-top check-scan-top-skew \
         check-vt-lane check-vt-top check-lane-utilization check-top-channels
 
 # Four-state reset: the top's RTL, and the lane's final netlist alone (its
@@ -54,6 +54,18 @@ check-scan-top:
 	$(call checks_need,$(CHECKS_TOP_ODB),$@)
 	$(call checks_need,$(CHECKS_LANE_ODB),$@)
 	$(PYTHON) $(CHECKS_SCRIPTS)/scan_flush.py $(CHECKS_TOP_ODB) --lane $(CHECKS_LANE_ODB) --work $(CHECKS_WORK)/scan_top
+
+# The same flush with hclk at each edge of the shift relation, which the
+# shift mode's timing of chain 0's hop sets (doc/integration.rst, Scan)
+SCAN_HCLK_SKEW_NS ?= 4
+
+check-scan-top-skew:
+	$(call checks_need,$(CHECKS_TOP_ODB),$@)
+	$(call checks_need,$(CHECKS_LANE_ODB),$@)
+	$(PYTHON) $(CHECKS_SCRIPTS)/scan_flush.py $(CHECKS_TOP_ODB) --lane $(CHECKS_LANE_ODB) \
+	  --hclk-offset-ns $(SCAN_HCLK_SKEW_NS) --work $(CHECKS_WORK)/scan_top_late
+	$(PYTHON) $(CHECKS_SCRIPTS)/scan_flush.py $(CHECKS_TOP_ODB) --lane $(CHECKS_LANE_ODB) \
+	  --hclk-offset-ns -$(SCAN_HCLK_SKEW_NS) --work $(CHECKS_WORK)/scan_top_early
 
 # SLVT share of each level
 check-vt-lane:
