@@ -528,8 +528,11 @@ Pin             func    shift
 ``hresetn``     free    1
 ==============  ======  ======
 
-In shift the two clocks come from separate pins with no phase relation,
-and the tester keeps both resets released. ``scan_en`` selects the scan
+In shift ``hclk`` must rise with ``clk`` (within 4 ns at the 10 ns shift
+period), because chain 0 passes from the ``clk`` flops into the ``hclk``
+flops through a lockup latch that is transparent while ``clk`` is low. An
+``hclk`` edge after ``clk`` has fallen takes the next bit, and chain 0 is
+then one flop short. The tester keeps both resets released. ``scan_en`` selects the scan
 path in each flop and opens the clock gates. ``scan_mode`` does only one
 thing. It bypasses the reset synchronisers of the top, so that the resets
 come straight from the pins under the control of the tester, and in the

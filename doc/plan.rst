@@ -381,7 +381,9 @@ shift  10 ns     10 ns     high         high
 Setup uncertainty is 30 ps on ``clk`` and 75 ps on ``hclk``, and hold
 uncertainty is 8 ps. Setup is checked at SS (0.63 V, 100 C) and hold at FF,
 both with 5% OCV. The two clocks are asynchronous and meet only in
-synchronisers and in the handshakes for settings and status.
+synchronisers and in the handshakes for settings and status. In shift
+``hclk`` rises with ``clk`` (within 4 ns), since chain 0 passes from the
+``clk`` flops into the ``hclk`` flops through a lockup latch.
 
 Pipeline and latency
 --------------------
