@@ -120,8 +120,9 @@ foreach slew {0 40 160 320} {
         }
         set budget [sta::time_sta_ui [$path arrival]]
         if {$kind eq "setup"} {
-          set clock [lindex [$path tag] 3]
-          set period [get_property [get_clocks $clock] period]
+          # a port timed by set_max_delay alone (the resets) has no clock
+          set clock [get_clocks -quiet [lindex [$path tag] 3]]
+          set period [expr {[llength $clock] ? [get_property $clock period] : 0.0}]
           arc ${kind}_${rise_fall}_$slew $port [expr {$period - $budget - $slack}]
         } else {
           arc ${kind}_${rise_fall}_$slew $port [expr {-$budget - $slack}]
