@@ -7,41 +7,45 @@ quad), then resolves every tile to RGBA8 pixels for the write-back
 compressor. It is built on ASAP7 for 1.06 GHz as sixteen hardened lanes
 (`rop_lane`) inside a control top (`rop_top`).
 
-![Cells of the routed top (top-18): lanes light blue, logic grey, registers blue, pins orange](doc/images/top18_cells.png)
+![Cells of the routed top (top-22): lanes light blue, logic grey, registers blue, pins orange](doc/images/top22_cells.png)
 
-The cells of top-18's final database (make top-pictures): two rows of eight
-lanes and the control stripe between them. The release run's top, top-19,
-draws this picture and the congestion picture below byte for byte. doc/images/top5_routed.png shows
-an earlier top's wiring from its GDS, doc/images/lane9_routed.png one routed
-lane (M2 to M6) and doc/images/lane9_cells.png its cells, with the resolve
-slice registers in red. lane-13 and lane-14, the lanes of the signed-off
-and the release run, have the same layout as lane-9: their pictures of
-cells (scripts/layout_boxes.py and scripts/layout_picture.py) equal
-lane9_cells.png byte for byte.
-doc/images/top18_congestion_grt.png is top-18's global-route congestion. Its worst grid cell reads 183%, in the channel
-between the two west lanes of the south row, and global routing had no
-overflow.
+The cells of top-22's final database (make top-pictures): two rows of eight
+lanes and the control stripe between them. doc/images/top22_congestion_grt.png
+is its global-route congestion, whose worst grid cell reads 189%, and
+global routing had no overflow. doc/images/top5_routed.png shows an earlier
+top's wiring from its GDS, doc/images/lane9_routed.png one routed lane (M2
+to M6) and doc/images/lane9_cells.png its cells, with the resolve slice
+registers in red. The pictures of cells of lane-13 and lane-14 equal
+lane9_cells.png byte for byte. lane-16's sign-off figures equal lane-15's,
+and its picture was not compared.
 
 ## Targets and results
+
+Main is not a release. Since release 1.0 it takes after a core reset only a
+settings group that the register file sent after the reset ended
+(runs/reset-settings.rst), times chain 0's hop from `clk` to `hclk` in
+shift mode, writes the hand-off views with measured output arcs and with
+input constraints as tables of the input's transition, and lets the top's
+routed clock balance take padding off late leaves. lane-16 and top-22
+were built from an empty build folder on this session's build machine
+(the lane at commit 278d639, the top from commit 256006f's RTL with the
+flow of 3fb7f0f), stage by stage rather than in one `make signoff`. The
+lane passes sign-off with 28 checks (lane-sign-15). The top's sign-off
+(top-sign-22) passed every item that had ended when this was written,
+slack at every corner among them, while its drc and the items after it
+were still running (runs/top-22.rst). Every own check passes on them
+(checks-22, idle-22) but flat timing, which misses top to lane setup by 7.6 ps at SS
+(flat-22, signoff/pending). The table gives their figures. No release
+run of main has been made, so release 1.0.1 does not exist yet.
 
 Release 1.0 is commit c4b2b4589d9c5c80abe2fa8e84ec2dc3ce9daaf6 (c4b2b45), and it is signed off. One
 `make -j2 signoff` with `SIGNOFF_ARGS=--release`, from an empty build
 folder in a fresh clone of c4b2b45, built both levels from the RTL to GDS
 with every ECO round, gave SIGNOFF PASS under the release bars at both
-levels and passed every own check, in 4 h 58 min on this machine
-(runs/release-1.0.rst). The top, top-19, passes 30 checks (top-sign-19)
-and the lane, lane-14, 28 (lane-sign-13); each run's record check found
-every figure of runs/signoff.csv again, which the signed-off run of commit
-c254ec3 wrote (runs/signoff-run.rst). The own checks ran inside the same
-make on the final netlists: flat timing in all four sessions (flat-19), the
-reset and scan checks, Vt mix, utilization, channels and slice placement
-(checks-19) and idle power (idle-19). `make views` and `make views-check`
-then built and read back every hand-off view (views-19). The two 'tool:'
-rows of signoff/pending, on the mutants check's empty black-box file, stay
-open. Nothing failed under them, and the command still writes the empty
-file, so the fault can still be reached. The RTL is frozen
-(runs/rtl-freeze.rst, with four changes since, each for a reason from a
-report or a review).
+levels and passed every own check, in 4 h 58 min on the earlier build machine (runs/release-1.0.rst,
+which records its figures). Its first tile after a core reset can run on
+settings older than the register file at the reset's end, and its views'
+input constraints are single values at an input transition of 0.
 
 The top's flow balances its clock leaves at the tree and again once routed
 (runs/top-clock-balance.rst), starts each top scan chain on a head register
@@ -56,12 +60,31 @@ counts their budgets from a mean 21 ps earlier, runs/lane-to-top.rst), and
 routes every net again from its guides. The swap round then takes the
 last setup and slew misses to SLVT in place and routes nothing.
 
-In the release run the top took 3 h 56 min from its first synthesis
-step to its GDS, and its sign-off 48 min at -j 11 (runs/release-1.0.rst).
-The table gives the specification's targets against what has been
-measured, with the run that measured it (runs/runs.rst describes each run).
-Every run in the table is the release run's, of commit c4b2b45, but for
-mutants-3 and the first synthesis that the plan quotes.
+Main's figures, from lane-16 and top-22 (runs/top-22.rst; runs/runs.rst
+describes each run):
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Bench runs against the model | every run passes | top: all ten runs, reset_settings among them, on the RTL and the netlists (gatesim 20 of 20 items); lane: bench and gatesim pass | function-21, top-sign-22, lane-sign-15 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | top 27 of 30 and 19 of 20; lane 28 of 30 and 20 of 20 | function-21, top-sign-22, lane-sign-15 |
+| Coverage | 90% of lines and branches | 100% of both at both levels | function-21, lane-sign-15 |
+| Lane timing, 0.943 ns | setup and hold slack at least 0 at sign-off | setup +4.1 ps at SS, hold +6.8 ps at FF, as lane-sign-14 | lane-sign-15 |
+| Top timing, 0.943 ns | setup and hold slack at least 0 at sign-off, every corner | setup +12.9 ps at SS, +118.4 ps at TT, +170.7 ps at FF; hold +22.6 ps at SS, +20.3 ps at TT, +1.6 ps at FF; shift setup at least +739.7 ps, hold +1.6 ps at FF | top-sign-22 |
+| Chain 0's hop in shift | timed with `hclk` rising with `clk` | 4,155 ps of setup and 5,596 ps of hold at SS before the ECO rounds, so `hclk` within 4 ns of `clk`; flush passes at +4 and -4 ns | top-22, checks-22 |
+| Top cells, own | 36,000 locked, netlist 1.5 times | 67,648 instances in the final netlist (lanes counted once each), 18,423 of them hold delay cells; sign-off's size check passes | top-22, top-sign-22 |
+| SLVT share | at most 25% at each level | lane 6.35%, top 8.06% | checks-22 |
+| Scan chains | 4 a lane, 16 at the top, all flushed | lane 4, top 16 (4,809 flops in chain 0) | checks-22 |
+| No unknown control output after reset | none | lane 0 of 3, top 0 of 53 | checks-22 |
+| Lane utilization, channels, slices | 58%, at most 12 um, within 2 um | 57.04%, 6.048 um, 0.000 um in all 16 lanes | checks-22 |
+| Idle power | at most 15% of full load | 11.11% (16.248 mW) | idle-22 |
+| Flat timing across both levels | met | not met: func SS top to lane setup -7.6 ps; func FF, shift SS and shift FF pass, hold +1.6 ps at FF | flat-22 |
+| Hand-off views against the netlists | within 3 ps or 1% | lane: every arc at SS, TT and FF, inputs at four transitions; top: not met at SS, TT and FF not compared | views-lane16, views-22 |
+
+Release 1.0's figures follow. In its release run the top took 3 h 56 min
+from its first synthesis step to its GDS, and its sign-off 48 min at -j 11
+(runs/release-1.0.rst). Every run in this table is the release run's, of
+commit c4b2b45, but for mutants-3 and the first synthesis that the plan
+quotes.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -91,36 +114,19 @@ mutants-3 and the first synthesis that the plan quotes.
 | Idle power | at most 15% of full load | 11.01% (16.08 of 146.04 mW; lanes 8.19% of 116.04 mW, top 21.93% of 29.99 mW) on top-19's and lane-14's final netlists with the flow's SPEF, every pin annotated | idle-19 |
 | Flat timing across both levels | met | met in all four sessions: func setup +6.9 ps at SS, hold +6.2 ps at FF in both modes; lane to top +42.6 ps setup and +27.1 ps hold, top to lane +6.9 ps and +37.5 ps | flat-19 |
 
-What is open, and what weakens the result: the two 'tool:' rows above,
-and the state of main since release 1.0. Release 1.0's Liberty views are
-OpenSTA's `write_timing_model` output, whose lane arcs are late at every
-output and whose earliest arcs are 27.5 to 48.9 ps late at SS (view-trace,
-runs/lane-views.rst). That is unsafe for hold wherever the lanes are timed
-on those views, so release 1.0's users should time hold at the bank ports
-on the netlists and SPEF. Main now writes both levels' views with
-flow/common/block_view.tcl, which measures every output's latest and
-earliest arcs in the writer's session, and `make views-check` compares
-every port arc with the routed netlists. lane-15's views agree within
-0.6 ps at SS, TT and FF (view-fix). The writer's fault stays listed under
-`view-writer` in signoff/pending. lane-15, built from an empty build
-folder with the lane's threshold-voltage ECO on vt_swap.tcl's procedures,
-passes sign-off with every figure of release 1.0 (lane-sign-14). The top
-rebuilt on the corrected lane views, top-20, is not signed off: it misses
-setup by 20.2 ps at SS at one clock-gate enable, its sign-off run was
-stopped for lack of memory before its layout checks, flat timing reads
-top to lane setup -62.0 ps at SS, which the views hide because the lane's
-input arcs are single values at an input slew of 0, and the top's views could not be
-compared with its netlist in the check's time-out (runs/corrected-views.rst,
-signoff/pending). Release 1.0.1 has not been made, and the table above
-stays release 1.0's.
-The lane is deterministic at a pinned thread count: lane-14 repeated
-lane-13's detailed-route passes and every sign-off figure, and its picture
-of cells equals lane-9's byte for byte. The top's hold delay cells, 16,822
-in top-19 and 17,712 in top-20, come from the core inputs' hold margin,
-which applies from global route on, and their share of the top's idle
-power (21.93%, idle-19) is not measured apart.
-`make views` ran on top-19 and lane-14, and every view read back
-(views-19).
+What is open, and what weakens the result (signoff/pending): flat timing
+misses top to lane setup by 7.6 ps at SS on a lane reset input into a lane
+clock gate's enable, which the top's sign-off on the lane's views passes
+(flat-22); the top's views differ from its netlist at SS in 42,394 of
+57,800 arcs (outputs that the lanes drive up to 248 ps late, bank_rd_data's
+hold constraints up to 53.9 ps pessimistic, rst_n's setup), for a cause not
+yet found, and were not compared at TT and FF (views-22); the lane's views
+agree with its netlist everywhere (views-lane16). The writer's faults stay
+listed under `view-writer`. The two 'tool:' rows, on the mutants check's
+empty black-box file, stay open, and nothing failed under them. top-22 and
+lane-16 were built stage by stage, not in one release run, so release 1.0
+stays the signed-off release. The lane is deterministic at a pinned thread
+count: lane-16 repeated every sign-off figure of lane-15.
 
 ## Tools
 
