@@ -71,9 +71,14 @@ shift  TT      +804.8 ps         +20.3 ps
 shift  FF      +843.7 ps         +1.6 ps
 =====  ======  ================  ================
 
-Its drc, clocks, sdc, constrained, exceptions and record items had not
+The clocks item then failed on clock-pin slew at TT in both modes::
+
+    fail slew/func/TT: 67.129 ps (at most 60), g_column[5].u_slice.op_data[0]$_DFF_P_/CLK; 7 of 10076 pins over
+
+and constrained passed. Its drc, sdc, exceptions and record items had not
 ended when this record was written, so runs/signoff.csv was not renewed
-by it.
+by it, and top-22 is not signed off. The routed balance round buffers clock
+pins over 55 ps at SS, which these 7 pins were not at that time.
 
 Own checks
 ----------

@@ -31,9 +31,11 @@ were built from an empty build folder on this session's build machine
 (the lane at commit 278d639, the top from commit 256006f's RTL with the
 flow of 3fb7f0f), stage by stage rather than in one `make signoff`. The
 lane passes sign-off with 28 checks (lane-sign-15). The top's sign-off
-(top-sign-22) passed every item that had ended when this was written,
-slack at every corner among them, while its drc and the items after it
-were still running (runs/top-22.rst). Every own check passes on them
+(top-sign-22) meets slack at every corner, but its clocks check fails on
+clock-pin slew at TT (67.1 ps at g_column[5].u_slice.op_data[0], 7 of
+10,076 pins over 60 ps, in both modes), so the top is not signed off, and
+its drc, sdc, exceptions and record items had not ended when this was
+written (runs/top-22.rst, signoff/pending). Every own check passes on them
 (checks-22, idle-22) but flat timing, which misses top to lane setup by 7.6 ps at SS
 (flat-22, signoff/pending). The table gives their figures. No release
 run of main has been made, so release 1.0.1 does not exist yet.
@@ -114,7 +116,8 @@ quotes.
 | Idle power | at most 15% of full load | 11.01% (16.08 of 146.04 mW; lanes 8.19% of 116.04 mW, top 21.93% of 29.99 mW) on top-19's and lane-14's final netlists with the flow's SPEF, every pin annotated | idle-19 |
 | Flat timing across both levels | met | met in all four sessions: func setup +6.9 ps at SS, hold +6.2 ps at FF in both modes; lane to top +42.6 ps setup and +27.1 ps hold, top to lane +6.9 ps and +37.5 ps | flat-19 |
 
-What is open, and what weakens the result (signoff/pending): flat timing
+What is open, and what weakens the result (signoff/pending): the top's
+clock-pin slew at TT (67.1 ps against 60 on 7 pins, top-sign-22); flat timing
 misses top to lane setup by 7.6 ps at SS on a lane reset input into a lane
 clock gate's enable, which the top's sign-off on the lane's views passes
 (flat-22); the top's views differ from its netlist at SS in 42,394 of
