@@ -240,39 +240,49 @@ proc balance_routed_clock {middles} {
   utl::info FLW 196 [format "routed clock balance: top registers %+.1f ps (SS) and %+.1f ps (FF) against the lanes once padded, %d buffers ahead of the %s branch, %.1f ps left at the worse corner" \
     [expr {[dict get $offsets slow] * 1e12}] [expr {[dict get $offsets fast] * 1e12}] \
     $best [expr {$pad_top ? "top" : "lane"}] [expr {$best_worst * 1e12}]]
-  buffer_slow_clock_pins
+  split_slow_clock_nets
   foreach name $::clock_balance::added {
     [sta::sta_to_db_inst [get_cells $name]] setPlacementStatus PLACED
   }
   return [llength $::clock_balance::added]
 }
 
-# Clock pins over the slew limit
-# The tree builder can string one leaf net between sinks 150 um apart, and
-# the flow's wire repair then drives it through buffers far from the sinks,
-# which leaves a register's clock pin over 60 ps at TT. Each such pin gets a
-# buffer beside it. This runs after the balance, because a net that gains a
-# buffer loses its extracted wires, and it moves those registers later by
-# about one buffer's step. A clock pin's slew at SS reads only about 5%
-# over TT (top-sign-14's 19 pins over 60 ps at TT read 60 to 80 ps at SS),
-# so the limit is 55 ps at SS, which leaves room for the route after it.
-proc buffer_slow_clock_pins {} {
-  set limit [sta::time_sta_ui 55e-12]
-  set pins {}
+# Clock nets over the slew limit
+# The tree builder can leave a leaf driver 30 to 40 um from its sinks, and
+# the wire's resistance then dominates the slew at the far registers (67 ps
+# at SS and at TT behind a BUFx24 on top-22). A buffer beside one slow pin
+# only adds load to such a net, so each net with a clock pin over the limit
+# gets one buffer at the middle of its sinks that drives them all, and the
+# long wire then carries a single load. A clock pin's slew at SS reads at or
+# above TT's, and the limit is 50 ps at SS, which leaves room for the
+# route after it.
+proc split_slow_clock_nets {} {
+  set limit [sta::time_sta_ui 50e-12]
+  set nets [dict create]
   foreach pin [get_pins -hierarchical */CLK] {
     set slew [get_property $pin slew_max]
     if {$slew ne "" && $slew > $limit} {
-      lappend pins [get_full_name $pin]
+      dict set nets [get_full_name [get_nets -of_objects $pin]] 1
     }
   }
-  foreach pin $pins {
-    set inst [sta::sta_to_db_inst [get_cells [file dirname $pin]]]
-    set box [$inst getBBox]
+  set block [ord::get_db_block]
+  foreach name [dict keys $nets] {
+    set loads {}
+    set x 0
+    set y 0
+    foreach pin [get_pins -of_objects [get_nets $name] -filter "direction == input"] {
+      set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+      lappend loads [get_full_name $pin]
+    }
+    set count [llength $loads]
+    set location [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]]
     set label slew[incr ::clock_balance::serial]
-    set buffer [insert_buffer -buffer_cell $::clock_balance::master -load_pins [list $pin] \
-      -buffer_name clk_balance_$label -net_name clk_balance_net_$label \
-      -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]]
+    set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $loads \
+      -buffer_name clk_balance_$label -net_name clk_balance_net_$label -location $location]
     lappend ::clock_balance::added [get_full_name $buffer]
+    utl::info FLW 199 "routed clock balance: $name split, $count sinks behind a buffer at $location"
   }
-  utl::info FLW 198 "routed clock balance: [llength $pins] clock pins over 55 ps at SS, each given a buffer"
+  utl::info FLW 198 "routed clock balance: [dict size $nets] clock nets with a clock pin over 50 ps at SS"
 }
