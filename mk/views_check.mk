@@ -17,7 +17,7 @@ views_check_need = @test -d $(1) || { echo "$(2): $(1) is missing; make views co
 # The views as make views left them, which this never rebuilds: each level
 # in OpenROAD once a corner, a session each, and its GDS in KLayout. At each
 # corner the view's port timing is then compared with the routed netlist's
-# (scripts/view_arcs.tcl and view_arcs.py).
+# in OpenSTA (scripts/view_arcs.tcl and view_arcs.py).
 views-check:
 	$(call views_check_need,$(VIEWS_DIR),$@)
 	@mkdir -p $(VIEWS_CHECK_LOGS)
@@ -35,8 +35,9 @@ views-check:
 	      echo "views-check: $$level $$corner failed, see $$log"; tail -n 3 $$log; failed="$$failed $${level}_$$corner"; \
 	    fi; \
 	    for source in view netlist; do \
+	      tool=$$([ $$source = view ] && echo openroad || echo sta); \
 	      VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_LEVEL=$$level VIEWS_CORNER=$$corner ARCS_SOURCE=$$source \
-	        timeout $(VIEWS_ARCS_TIMEOUT) openroad -exit -no_splash -threads 1 \
+	        timeout $(VIEWS_ARCS_TIMEOUT) $$tool -exit -no_splash -threads 1 \
 	        $(VIEWS_CHECK_PROJECT)/scripts/view_arcs.tcl > $(VIEWS_CHECK_LOGS)/$${level}_$${corner}_arcs_$$source.log 2>&1 & \
 	    done; \
 	    wait; \

@@ -4,7 +4,10 @@
 # Both sources are timed alike: the functional SDC in sign-off mode with no
 # port drivers and its own output loads, propagated clocks with no source
 # latency, no uncertainty and no derate, and a 0 ps edge at each clock port.
-# The top's netlist links the lanes' netlists and reads their SPEF.
+# The view is read in OpenROAD, which builds its wrapper from the LEF. The
+# netlist is read in OpenSTA, since OpenROAD flattens a linked hierarchy and
+# leaves no lane instance for read_spef -path. The top's netlist links the
+# lanes' netlists and reads their SPEF once a lane.
 #
 #   ARC setup|hold_rise|fall_SLEW INPUT PS   constraint against the input's
 #                                            clock at that input transition
@@ -20,25 +23,24 @@ if {$source ni {view netlist}} { error "view_arcs: ARCS_SOURCE is $source, not v
 
 # Platform
 set platform $::env(FLOW_HOME)/platforms/asap7
-source $platform/liberty_suppressions.tcl
-read_lef $platform/lef/asap7_tech_1x_201209.lef
 set process [dict get {slow SS typical TT fast FF} $corner]
 foreach vt {L SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
   foreach library [list AO_${vt}VT_${process}_nldm_211120.lib.gz INVBUF_${vt}VT_${process}_nldm_220122.lib.gz \
                         OA_${vt}VT_${process}_nldm_211120.lib.gz SIMPLE_${vt}VT_${process}_nldm_211120.lib.gz \
                         SEQ_${vt}VT_${process}_nldm_220123.lib] {
     read_liberty $platform/lib/NLDM/asap7sc7p5t_$library
   }
 }
-read_lef $views/rop_lane/rop_lane.lef
-if {$level eq "rop_top"} {
-  read_lef $views/rop_top/rop_top.lef
-}
 
 # Design
 if {$source eq "view"} {
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  read_lef $views/rop_lane/rop_lane.lef
   if {$level eq "rop_top"} {
+    read_lef $views/rop_top/rop_top.lef
     read_liberty $views/rop_lane/rop_lane_$corner.lib
   }
   read_liberty $views/$level/${level}_$corner.lib
@@ -55,10 +57,55 @@ if {$source eq "view"} {
   read_verilog $views/$level/6_final.v
   link_design $level
   read_spef $views/$level/6_final.spef
+  # A filter on ref_name matches no hierarchical instance, so the lanes are
+  # found among the top's children.
   if {$level eq "rop_top"} {
-    foreach lane [get_cells -filter "ref_name == rop_lane" *] {
+    set lanes {}
+    set children [[sta::top_instance] child_iterator]
+    while {[$children has_next]} {
+      set child [$children next]
+      if {[[$child cell] name] eq "rop_lane"} {
+        lappend lanes $child
+      }
+    }
+    $children finish
+    if {[llength $lanes] != 16} {
+      error "view_arcs: [llength $lanes] rop_lane instances in the top's netlist, not 16"
+    }
+    foreach lane $lanes {
       read_spef -path [get_full_name $lane] $views/rop_lane/6_final.spef
     }
+  }
+
+  # Every driver with a load has its wire
+  set work [exec mktemp -d -t view_arcs.XXXXXX]
+  report_parasitic_annotation -report_unannotated > $work/annotation.rpt
+  set channel [open $work/annotation.rpt]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  file delete -force $work
+  set unannotated {}
+  foreach line $lines {
+    if {![string match " *" $line]} {
+      continue
+    }
+    set pin [sta::find_pin [string trim $line]]
+    if {$pin eq "NULL"} {
+      lappend unannotated [string trim $line]
+      continue
+    }
+    set loads [$pin connected_pin_iterator]
+    while {[$loads has_next]} {
+      set other [$loads next]
+      if {$other ne $pin && [$other is_load] && ([$other is_leaf] || [$other is_top_level_port])} {
+        lappend unannotated [string trim $line]
+        break
+      }
+    }
+    $loads finish
+  }
+  if {[llength $unannotated]} {
+    error "view_arcs: [llength $unannotated] drivers with a load have no parasitics, such as [lrange $unannotated 0 4]"
   }
 }
 
