@@ -240,49 +240,71 @@ proc balance_routed_clock {middles} {
   utl::info FLW 196 [format "routed clock balance: top registers %+.1f ps (SS) and %+.1f ps (FF) against the lanes once padded, %d buffers ahead of the %s branch, %.1f ps left at the worse corner" \
     [expr {[dict get $offsets slow] * 1e12}] [expr {[dict get $offsets fast] * 1e12}] \
     $best [expr {$pad_top ? "top" : "lane"}] [expr {$best_worst * 1e12}]]
-  split_slow_clock_nets
+  buffer_slow_clock_pins
   foreach name $::clock_balance::added {
     [sta::sta_to_db_inst [get_cells $name]] setPlacementStatus PLACED
   }
   return [llength $::clock_balance::added]
 }
 
-# Clock nets over the slew limit
-# The tree builder can leave a leaf driver 30 to 40 um from its sinks, and
-# the wire's resistance then dominates the slew at the far registers (67 ps
-# at SS and at TT behind a BUFx24 on top-22). A buffer beside one slow pin
-# only adds load to such a net, so each net with a clock pin over the limit
-# gets one buffer at the middle of its sinks that drives them all, and the
-# long wire then carries a single load. A clock pin's slew at SS reads at or
-# above TT's, and the limit is 50 ps at SS, which leaves room for the
-# route after it.
-proc split_slow_clock_nets {} {
+# Clock pins over the slew limit
+# The tree builder can leave a leaf driver 30 to 40 um from a tight group of
+# sinks, where the wire's resistance sets the slew at the far registers
+# (67 ps at SS and at TT behind a BUFx24 on top-22), and it can string one
+# leaf across the stripe, from slice to slice. A buffer beside each slow pin
+# only adds load to the first kind of net (top-22), and one buffer at the
+# middle of all the sinks leaves long wires on its own output on the second
+# (166 ps at TT on top-23). So the sinks within 12 um of each slow pin, the
+# slowest first, form a group, and each group gets one buffer at its middle
+# that drives it. A clock pin's slew at SS reads at or above TT's, and the
+# limit is 50 ps at SS, which leaves room for the route after it.
+proc buffer_slow_clock_pins {} {
   set limit [sta::time_sta_ui 50e-12]
-  set nets [dict create]
+  set radius [ord::microns_to_dbu 12]
+  set slow [dict create]
   foreach pin [get_pins -hierarchical */CLK] {
     set slew [get_property $pin slew_max]
     if {$slew ne "" && $slew > $limit} {
-      dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+      dict lappend slow [get_full_name [get_nets -of_objects $pin]] [list [get_full_name $pin] $slew]
     }
   }
-  set block [ord::get_db_block]
-  foreach name [dict keys $nets] {
-    set loads {}
-    set x 0
-    set y 0
+  set buffers 0
+  dict for {name pins} $slow {
+    set sinks {}
     foreach pin [get_pins -of_objects [get_nets $name] -filter "direction == input"] {
       set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
-      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
-      lappend loads [get_full_name $pin]
+      lappend sinks [list [get_full_name $pin] [expr {([$box xMin] + [$box xMax]) / 2}] \
+        [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
-    set count [llength $loads]
-    set location [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]]
-    set label slew[incr ::clock_balance::serial]
-    set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $loads \
-      -buffer_name clk_balance_$label -net_name clk_balance_net_$label -location $location]
-    lappend ::clock_balance::added [get_full_name $buffer]
-    utl::info FLW 199 "routed clock balance: $name split, $count sinks behind a buffer at $location"
+    set taken [dict create]
+    foreach seed [lsort -real -decreasing -index 1 $pins] {
+      set seed [lindex $seed 0]
+      if {[dict exists $taken $seed]} {
+        continue
+      }
+      lassign [lsearch -inline -exact -index 0 $sinks $seed] -> seed_x seed_y
+      set group {}
+      set x 0
+      set y 0
+      foreach sink $sinks {
+        lassign $sink pin sink_x sink_y
+        if {![dict exists $taken $pin] && abs($sink_x - $seed_x) + abs($sink_y - $seed_y) <= $radius} {
+          lappend group $pin
+          dict set taken $pin 1
+          set x [expr {$x + $sink_x}]
+          set y [expr {$y + $sink_y}]
+        }
+      }
+      set count [llength $group]
+      set location [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]]
+      set master [expr {$count > 4 ? "BUFx12f_ASAP7_75t_L" : $::clock_balance::master}]
+      set label slew[incr ::clock_balance::serial]
+      set buffer [insert_buffer -buffer_cell $master -load_pins $group \
+        -buffer_name clk_balance_$label -net_name clk_balance_net_$label -location $location]
+      lappend ::clock_balance::added [get_full_name $buffer]
+      incr buffers
+      utl::info FLW 199 "routed clock balance: $name, $count sinks within 12 um of $seed behind a $master at $location"
+    }
   }
-  utl::info FLW 198 "routed clock balance: [dict size $nets] clock nets with a clock pin over 50 ps at SS"
+  utl::info FLW 198 "routed clock balance: $buffers buffers on [dict size $slow] clock nets with a clock pin over 50 ps at SS"
 }
