@@ -606,32 +606,51 @@ needs both sets.
 Each Liberty view is written in a session of its own with only the
 libraries of that corner loaded, because with several corners loaded each
 view gets the slow corner's clock-to-output. The session reads the final
-database and the flow's SPEF and sources the functional SDC without its
-``set_driving_cell``. The timing model would otherwise add the delay of the
-driver to each arc, and its tables are indexed by input slew in any case.
-Clocks are propagated with no source latency and no derate, and the chip
-derates the arcs of the block like those of any cell.
+database and the flow's SPEF and sources the functional SDC in sign-off
+mode without its ``set_driving_cell`` and ``set_load``. The timing model
+would otherwise add the delay of the driver to each arc, and the tables
+are indexed by input slew and output load in any case. Clocks are
+propagated with no source latency, and the port budgets count from the
+clock port rather than from the registers' mean arrival.
 
 OpenSTA's ``write_timing_model`` alone writes late clock-to-output arcs
-for these blocks, and one arc per output for both min and max analysis
-(The lane's timing views against its netlist, section Cause and
-correction). The views are therefore completed in the writer's session
-(``flow/common/block_view.tcl``). The model is written with no output
-load, every output is timed at each load index of its tables, and each
-output then carries two arcs from its clock pin. The first holds the
-latest arrivals, which max analysis takes. The second holds the earliest,
-with the condition ``when : "clk"``, and min analysis takes it because it
-is the smaller. A tool that reads only the first arc of a pin pair, or
-drops conditional arcs, reads the latest arrival for hold as well, which
-on lane-15 is optimistic by up to 27.0 ps at SS and 14.5 ps at FF
-(``bank_wr_data[26]``, view-fix). Output pins carry no
-capacitance of their own, since the arcs hold the block's own wire. Input
-setup and hold arcs are the writer's. The views of the top
-are functional views, written with ``scan_mode`` held low. With it free,
-the reset bypass of test mode gives ``hresetn`` a path to the AHB outputs,
-and on top-5's views that path read -758 ps at SS against the reset's
-one-period budget (views-top5). The chip times shift mode on the netlist
-and SPEF with the shift SDC.
+for these blocks, one arc per output for both min and max analysis, and
+single setup and hold values at an input slew of 0 (The lane's timing
+views against its netlist, section Cause and correction). The views are
+therefore completed in the writer's session
+(``flow/common/block_view.tcl``), and every table follows the transition at
+the block's clock pin (0 to 80 ps) as well:
+
+* Every output is timed at each load index of its tables, with the SPEF
+  read again after each new load, because OpenSTA keeps the reduction of a
+  net's parasitics made with the load in place when the SPEF was read.
+  Each output then carries two arcs from its clock pin. The first holds the
+  latest arrivals, which max analysis takes. The second holds the earliest,
+  with the condition ``when : "clk"``, and min analysis takes it because it
+  is the smaller. A tool that reads only the first arc of a pin pair, or
+  drops conditional arcs, reads the latest arrival for hold as well. Output
+  pins carry no capacitance of their own, since the arcs hold the block's
+  own wire. The arcs carry no on-chip variation, because the chip derates
+  them like those of any cell.
+* Every input is timed at input slews from 0 to 320 ps, and its setup and
+  hold constraints are tables of its own transition and the clock's. They
+  carry the block's own 5% on-chip variation, because no tool derates a
+  timing check.
+
+Inside the top, the lane gate drives each lane's clock pin with about
+48 ps at SS, and the lanes' outputs see 1 to 5 fF. The earlier views were
+timed at a clock transition of 0, at the SDC's 10 fF on every output below
+10 fF, and with no variation on the constraints. On lane-16 they were
+optimistic by up to 34.7 ps for setup and 21.8 ps for hold at the inputs,
+and up to 19.0 ps late at 2 fF on the outputs (views-writer).
+
+The views of the top are functional views, written with ``scan_mode``
+held low. With it free, the reset bypass of test mode gives ``hresetn`` a
+path to the AHB outputs, and on top-5's views that path read -758 ps at SS
+against the reset's one-period budget (views-top5). The chip times shift
+mode on the netlist and SPEF with the shift SDC. The reset pins, which the
+SDC times with ``set_max_delay`` alone, appear in the views as setup
+constraints against ``clk`` and ``hclk``.
 
 For timing the block at the chip, use the two mode SDCs. The functional
 SDC holds ``scan_en`` and ``scan_mode`` low only when ``SIGNOFF_MODE`` is
@@ -672,16 +691,17 @@ functional SDC at the block's ports, the worst slack is +94.2 ps setup and
 +82.5 ps hold at SS, and +243.8 ps setup and +38.8 ps hold at FF.
 
 ``make views-check`` also times each level at each corner twice under the
-same settings, once on its Liberty view in the wrapper and once on its
-routed netlist and SPEF (the top's with the lanes' netlists and SPEF), and
-compares the setup and hold constraint of every input and the latest and
-earliest arrival of every output transition (``scripts/view_arcs.tcl`` and
-``view_arcs.py``). An arc passes within 3 ps or 1% of the netlist's,
-whichever is larger, and no arc may be optimistic for hold by more than
-1 ps. The settings are those of the views: no port drivers, the SDC's
-10 fF output loads, an input slew of 0, propagated clocks with no latency,
-uncertainty or derate. Other loads fall between the measured indices, and
-other input slews were not compared.
+same settings, once on its Liberty view in the wrapper (in OpenROAD) and
+once on its routed netlist and SPEF (in OpenSTA, the top's with the lanes'
+netlists and every lane's SPEF), and compares the setup and hold
+constraint of every input and the latest and earliest arrival of every
+output transition (``scripts/view_arcs.tcl`` and ``view_arcs.py``). The
+inputs are compared at slews of 0 to 320 ps with a 0 ps clock edge and at
+0 and 160 ps with a 50 ps edge, with the 5% variation, and the outputs at
+2 fF and 10 fF with a 0 ps edge and at 2 fF with a 50 ps edge, without it.
+An arc passes within 3 ps or 1% of the netlist's, whichever is larger, and
+no arc may be optimistic for hold by more than 1 ps. The netlist side
+stops when a driver with a load has no parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -693,30 +713,27 @@ other input slews were not compared.
      - Input constraints, view minus netlist
    * - ``rop_lane``
      - SS
-     - -0.38 to +0.58 ps (758 arcs each, latest and earliest)
-     - within 0.01 ps (550 setup, 550 hold)
+     - -0.45 to +0.14 ps (379 outputs, rising and falling, latest and
+       earliest, at three points)
+     - -0.43 to +0.35 ps (551 inputs, setup and hold, at six points)
    * - ``rop_lane``
      - TT
-     - -0.36 to +0.35 ps
-     - within 0.01 ps
+     - -0.34 to +0.09 ps
+     - -0.33 to +0.28 ps
    * - ``rop_lane``
      - FF
-     - -0.36 to +0.23 ps
-     - within 0.01 ps
+     - -0.29 to +0.16 ps
+     - -0.28 to +0.24 ps
    * - ``rop_top``
      - SS, TT, FF
-     - not compared
-     - not compared: the netlist listing timed out at SS after 1,319
-       inputs (views-20); on those, setup -61.0 ps and hold +55.8 ps at
-       ``bank_rd_data``
+     - not yet compared with these views
+     - not yet compared with these views
 
-The lane's rows are lane-15's views, with the same figures in views-lane15
-and views-20. Before the correction the same comparison failed
-1,516 of 2,616 of the lane's arcs at every corner, with earliest arrivals
-up to 54.2 ps late at SS (The lane's timing views against its netlist). In
-the wrapper, whose output budgets count from the clock pin, the lane's
-slow view now reads +20.3 ps of setup slack where the old one read
--7.5 ps.
+The lane's rows are lane-16's views written by this writer (views-writer).
+The same comparison fails 16,048 of the earlier slow view's 17,772 arcs. Before
+the netlist side read the lanes' SPEF, the top's netlist was timed with
+no wire inside the lanes, and views-22 reported differences of up to
+248 ps that were the check's own.
 
 Open items
 ----------

@@ -105,19 +105,23 @@ $(LANE_RESULTS)/6_final.odb: $(LANE_RESULTS)/5_route.odb
 $(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/6_final.odb ;
 
 # Abstract: the LEF and one Liberty view a corner, each corner in a session
-# of its own
+# of its own, the three side by side
 
 lane-abstract: $(LANE_RESULTS)/rop_lane_slow.lib
 
 LANE_BLOCK_VIEW := $(LANE_PROJECT)/flow/common/block_view.tcl $(LANE_PROJECT)/flow/common/block_view.py
+LANE_VIEW_CORES := $(shell echo $$(( ($(LANE_CORES) + 2) / 3 )))
 
 $(LANE_RESULTS)/rop_lane_slow.lib: $(LANE_RESULTS)/6_final.odb $(LANE_PROJECT)/flow/rop_lane/views.tcl $(LANE_BLOCK_VIEW)
 	$(LANE_ORFS) vars
-	for corner in slow typical fast; do \
+	pids=""; for corner in slow typical fast; do \
 	  bash -c ". $(LANE_VARS) && LANE_VIEW_CORNER=$$corner BLOCK_VIEW_SCRIPT=$(firstword $(LANE_BLOCK_VIEW)) \
-	    openroad -no_splash -exit \
-	    -threads $(LANE_CORES) $(LANE_PROJECT)/flow/rop_lane/views.tcl" || exit 1; \
-	done
+	    openroad -no_splash -exit -threads $(LANE_VIEW_CORES) $(LANE_PROJECT)/flow/rop_lane/views.tcl" \
+	    > $(LANE_WORK)/logs/asap7/rop_lane/base/views_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	tail -n 2 $(LANE_WORK)/logs/asap7/rop_lane/base/views_*.log; \
+	test $$failed -eq 0
 
 # Abstract from the clock-tree database, with parasitics estimated from the
 # placement, so that the top can be placed against the lane's timing before
@@ -127,11 +131,16 @@ lane-abstract-early: $(LANE_EARLY_VIEWS)/rop_lane.lef
 
 $(LANE_EARLY_VIEWS)/rop_lane.lef: $(LANE_RESULTS)/4_cts.odb $(LANE_PROJECT)/flow/rop_lane/views_early.tcl $(LANE_BLOCK_VIEW)
 	$(LANE_ORFS) vars
-	for corner in slow typical fast; do \
+	mkdir -p $(LANE_EARLY_VIEWS)
+	pids=""; for corner in slow typical fast; do \
 	  bash -c ". $(LANE_VARS) && LANE_VIEW_CORNER=$$corner LANE_VIEW_DIR=$(LANE_EARLY_VIEWS) \
 	    BLOCK_VIEW_SCRIPT=$(firstword $(LANE_BLOCK_VIEW)) \
-	    openroad -no_splash -exit -threads $(LANE_CORES) $(LANE_PROJECT)/flow/rop_lane/views_early.tcl" || exit 1; \
-	done
+	    openroad -no_splash -exit -threads $(LANE_VIEW_CORES) $(LANE_PROJECT)/flow/rop_lane/views_early.tcl" \
+	    > $(LANE_EARLY_VIEWS)/views_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	tail -n 2 $(LANE_EARLY_VIEWS)/views_*.log; \
+	test $$failed -eq 0
 
 lane-redo-%:
 	$(LANE_ORFS) do-$*

@@ -57,12 +57,17 @@ views: lane-abstract top-abstract
 	cp constraints/rop_top.sdc constraints/rop_top_shift.sdc $(VIEWS_DIR)/rop_top/
 	ls -l $(VIEWS_DIR)/rop_lane $(VIEWS_DIR)/rop_top
 
-# The top's abstract, one corner a session, beside its final database
+# The top's abstract, one corner a session and the three side by side,
+# beside its final database
 top-abstract: top-final lane-abstract
 	$(TOP_ORFS) vars
-	for corner in slow typical fast; do \
+	pids=""; for corner in slow typical fast; do \
 	  bash -c ". $(TOP_WORK)/objects/asap7/rop_top/base/vars.sh && TOP_VIEW_CORNER=$$corner \
 	    TOP_VIEW_LANE_EARLY=$(TOP_LANE_DIR) TOP_VIEW_LANE_ROUTED=$(SIGNOFF_LANE_RESULTS) \
 	    BLOCK_VIEW_SCRIPT=$(SIGNOFF_PROJECT)/flow/common/block_view.tcl \
-	    openroad -no_splash -exit -threads $(TOP_CORES) $(SIGNOFF_PROJECT)/scripts/top_views.tcl" || exit 1; \
-	done
+	    openroad -no_splash -exit -threads $(TOP_CORES) $(SIGNOFF_PROJECT)/scripts/top_views.tcl" \
+	    > $(TOP_WORK)/logs/asap7/rop_top/base/views_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	tail -n 2 $(TOP_WORK)/logs/asap7/rop_top/base/views_*.log; \
+	test $$failed -eq 0

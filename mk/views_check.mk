@@ -85,7 +85,7 @@ views-check-fault-arc:
 	  'cxw_out[1]' 5.0 > $(VIEWS_CHECK_MOVED)/rop_lane/rop_lane_slow.lib
 	@! $(MAKE) --no-print-directory views-check VIEWS_DIR=$(VIEWS_CHECK_MOVED) VIEWS_CHECK_LEVELS=rop_lane \
 	  VIEWS_CHECK_CORNERS=slow || { echo "views-check-fault-arc: moved arc not caught"; exit 1; }
-	@grep -q '^  min_[a-z]* cxw_out\[1\]: view' $(VIEWS_CHECK_MOVED)/check/rop_lane_slow_arcs.txt \
+	@grep -q '^  min_[a-z0-9_]* cxw_out\[1\]: view' $(VIEWS_CHECK_MOVED)/check/rop_lane_slow_arcs.txt \
 	  || { echo "views-check-fault-arc: the check failed, but not on the moved arc"; exit 1; }
 	@echo "views-check-fault-arc: moved arc caught"
 
@@ -103,6 +103,6 @@ views-check-fault-constraint:
 	  'op_data[8]' 5.0 > $(VIEWS_CHECK_LOWERED)/rop_lane/rop_lane_slow.lib
 	@! $(MAKE) --no-print-directory views-check VIEWS_DIR=$(VIEWS_CHECK_LOWERED) VIEWS_CHECK_LEVELS=rop_lane \
 	  VIEWS_CHECK_CORNERS=slow || { echo "views-check-fault-constraint: lowered constraint not caught"; exit 1; }
-	@grep -q '^  hold_[a-z]*_320 op_data\[8\]: view' $(VIEWS_CHECK_LOWERED)/check/rop_lane_slow_arcs.txt \
+	@grep -q '^  hold_[a-z]*_320_clock[0-9]* op_data\[8\]: view' $(VIEWS_CHECK_LOWERED)/check/rop_lane_slow_arcs.txt \
 	  || { echo "views-check-fault-constraint: the check failed, but not on the lowered constraint"; exit 1; }
 	@echo "views-check-fault-constraint: lowered constraint caught"

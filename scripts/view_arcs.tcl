@@ -2,16 +2,20 @@
 # routed netlist and SPEF, as lines that scripts/view_arcs.py compares
 #
 # Both sources are timed alike: the functional SDC in sign-off mode with no
-# port drivers and its own output loads, propagated clocks with no source
-# latency, no uncertainty and no derate, and a 0 ps edge at each clock port.
+# port drivers and no output loads, propagated clocks with no source latency
+# and no uncertainty, at a 0 ps and a 50 ps edge at each clock port. Inputs
+# are timed with the SDC's on-chip variation, which the views' constraints
+# carry, and outputs at 2 fF and 10 fF with none, since a top derates the
+# arcs themselves.
 # The view is read in OpenROAD, which builds its wrapper from the LEF. The
 # netlist is read in OpenSTA, since OpenROAD flattens a linked hierarchy and
 # leaves no lane instance for read_spef -path. The top's netlist links the
 # lanes' netlists and reads their SPEF once a lane.
 #
-#   ARC setup|hold_rise|fall_SLEW INPUT PS   constraint against the input's
-#                                            clock at that input transition
-#   ARC max|min_rise|fall OUTPUT PS          arrival after the clock edge
+#   ARC setup|hold_rise|fall_SLEW_clockEDGE INPUT PS   constraint against the
+#                               input's clock at that input and clock transition
+#   ARC max|min_rise|fall_clockEDGE_LOAD OUTPUT PS     arrival after the clock
+#                               edge at that clock transition and output load
 
 set views $::env(VIEWS_DIR)
 set level $::env(VIEWS_LEVEL)
@@ -112,16 +116,20 @@ if {$source eq "view"} {
 # Constraints
 rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {}
+rename set_load sdc_set_load
+proc set_load {args} {}
 set ::env(SIGNOFF_MODE) 1
 set ::lane_views 1
 source $views/$level/$level.sdc
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
+rename set_load {}
+rename sdc_set_load set_load
 if {$level eq "rop_top"} {
   set_case_analysis 0 [get_ports scan_mode]
 }
-set_timing_derate -early 1.0
-set_timing_derate -late 1.0
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
 set_clock_uncertainty 0 [all_clocks]
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
@@ -152,8 +160,10 @@ foreach port [get_ports -filter "direction == input" *] {
     lappend data_inputs $port
   }
 }
-foreach slew {0 40 160 320} {
+foreach {clock_slew slew} {0 0 0 40 0 160 0 320 50 0 50 160} {
+  set_input_transition $clock_slew $clock_ports
   set_input_transition $slew $data_inputs
+  sta::delays_invalid
   sta::worst_slack_cmd max
   foreach port $data_inputs {
     set pin [sta::get_port_pin $port]
@@ -170,9 +180,9 @@ foreach slew {0 40 160 320} {
           # a port timed by set_max_delay alone (the resets) has no clock
           set clock [get_clocks -quiet [lindex [$path tag] 3]]
           set period [expr {[llength $clock] ? [get_property $clock period] : 0.0}]
-          arc ${kind}_${rise_fall}_$slew $port [expr {$period - $budget - $slack}]
+          arc ${kind}_${rise_fall}_${slew}_clock$clock_slew $port [expr {$period - $budget - $slack}]
         } else {
-          arc ${kind}_${rise_fall}_$slew $port [expr {-$budget - $slack}]
+          arc ${kind}_${rise_fall}_${slew}_clock$clock_slew $port [expr {-$budget - $slack}]
         }
       }
     }
@@ -182,14 +192,30 @@ set_input_transition 0 $data_inputs
 
 # Outputs: register launches only, each transition apart
 unset_input_delay [all_inputs]
-sta::worst_slack_cmd max
-foreach port [get_ports -filter "direction == output" *] {
-  set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
-  foreach rise_fall {rise fall} {
-    foreach min_max {max min} {
-      set path [sta::vertex_worst_arrival_path_rf $vertex $rise_fall $min_max]
-      if {$path ne "NULL"} {
-        arc ${min_max}_$rise_fall $port [sta::time_sta_ui [$path arrival]]
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+# OpenSTA keeps the parasitic reduction made with the port load in place
+# when the SPEF was read, so the level's own SPEF, which holds every net at
+# its outputs, is read again after each new load.
+set outputs [get_ports -filter "direction == output" *]
+foreach {load clock_slews} {2 {0 50} 10 {0}} {
+  set_load $load $outputs
+  if {$source eq "netlist"} {
+    read_spef $views/$level/6_final.spef
+  }
+  foreach clock_slew $clock_slews {
+    set_input_transition $clock_slew $clock_ports
+    sta::delays_invalid
+    sta::worst_slack_cmd max
+    foreach port $outputs {
+      set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+      foreach rise_fall {rise fall} {
+        foreach min_max {max min} {
+          set path [sta::vertex_worst_arrival_path_rf $vertex $rise_fall $min_max]
+          if {$path ne "NULL"} {
+            arc ${min_max}_${rise_fall}_clock${clock_slew}_$load $port [sta::time_sta_ui [$path arrival]]
+          }
+        }
       }
     }
   }

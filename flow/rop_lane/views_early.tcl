@@ -13,19 +13,22 @@ foreach library $::env([string toupper $corner]_LIB_FILES) {
 read_db $::env(RESULTS_DIR)/4_cts.odb
 source $::env(LAYER_PARASITICS_FILE)
 
-# Constraints of the built tree, with no drivers on the ports
-set ::clock_tree_built 1
+# Constraints with no drivers and no loads on the ports, and the port
+# budgets counted from the clock port (::clock_tree_built left unset)
 set ::lane_views 1
+rename set_load sdc_set_load
+proc set_load {args} {}
 source $::env(LANE_SDC)
-set_timing_derate -early 1.0
-set_timing_derate -late 1.0
+rename set_load {}
+rename sdc_set_load set_load
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 estimate_parasitics -placement
 
+# The SDC's on-chip variation goes into the input constraints alone
 file mkdir $out
 source $::env(BLOCK_VIEW_SCRIPT)
-write_block_view rop_lane_$corner $out/rop_lane_$corner.lib
+write_block_view rop_lane_$corner $out/rop_lane_$corner.lib {0.95 1.05} {estimate_parasitics -placement}
 if {$corner == "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/rop_lane.lef
 }

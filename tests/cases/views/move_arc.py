@@ -5,7 +5,8 @@ Usage: move_arc.py VIEW PIN PS
 
 The earliest arc is the clock arc that carries a 'when' condition, as
 flow/common/block_view.py writes it. Every value of its cell_rise and
-cell_fall tables is raised by PS.
+cell_fall tables, at every clock transition and load, is raised
+by PS.
 """
 
 import re
@@ -26,11 +27,12 @@ def main():
     end = text.find('\n      }', early)
 
     def move(match):
-        values = ','.join(f'{float(value) + shift:.5f}' for value in match.group(2).split(','))
-        return f'{match.group(1)}values("{values}")'
+        rows = ', '.join('"' + ','.join(f'{float(value) + shift:.5f}' for value in row.split(',')) + '"'
+                         for row in re.findall(r'"([^"]*)"', match.group(2)))
+        return f'{match.group(1)}values({rows})'
 
-    group, count = re.subn(r'(cell_(?:rise|fall)\(\w+\) \{\s*index_1\("[^"]*"\);\s*)values\("([^"]*)"\)',
-                           move, text[early:end])
+    group, count = re.subn(r'(cell_(?:rise|fall)\(\w+\) \{\s*index_1\("[^"]*"\);\s*(?:index_2\("[^"]*"\);\s*)?)'
+                           r'values\(([^)]*)\)', move, text[early:end])
     if count != 2:
         sys.exit(f'move_arc: {pin} has {count} delay tables in its earliest arc, not 2')
     sys.stdout.write(text[:early] + group + text[end:])

@@ -3,8 +3,9 @@
 
 Usage: move_constraint.py VIEW PIN PS
 
-The last value of the rise and fall tables of the pin's hold_rising group,
-as flow/common/block_view.py writes them, is lowered by PS.
+The last row of the rise and fall tables of the pin's hold_rising group,
+as flow/common/block_view.py writes them (the largest transition of the
+pin, at every clock transition), is lowered by PS.
 """
 
 import re
@@ -25,12 +26,12 @@ def main():
     end = text.find('\n      }', hold)
 
     def move(match):
-        values = match.group(2).split(',')
-        values[-1] = f'{float(values[-1]) - shift:.5f}'
-        return f'{match.group(1)}values("{",".join(values)}")'
+        rows = re.findall(r'"([^"]*)"', match.group(2))
+        rows[-1] = ','.join(f'{float(value) - shift:.5f}' for value in rows[-1].split(','))
+        return f'{match.group(1)}values({", ".join(chr(34) + row + chr(34) for row in rows)})'
 
-    group, count = re.subn(r'((?:rise|fall)_constraint\(\w+\) \{\s*index_1\("[^"]*"\);\s*)values\("([^"]*)"\)',
-                           move, text[hold:end])
+    group, count = re.subn(r'((?:rise|fall)_constraint\(\w+\) \{\s*index_1\("[^"]*"\);\s*(?:index_2\("[^"]*"\);\s*)?)'
+                           r'values\(([^)]*)\)', move, text[hold:end])
     if count != 2:
         sys.exit(f'move_constraint: {pin} has {count} hold tables, not 2')
     sys.stdout.write(text[:hold] + group + text[end:])

@@ -1,0 +1,97 @@
+The lane's views in the top: clock edge, output load and variation
+====================================================================
+
+views-22 compared the top's views with its routed netlist and found 42,394
+of 57,800 arcs apart at SS, up to 248 ps on the bank outputs. Most of that
+was the check's own. OpenROAD flattens a linked hierarchy, so the filter
+that looked for the lane instances found none and the lanes' SPEF was
+never read: the lanes were timed with no wire. The netlist side now runs in
+OpenSTA, finds the 16 lanes among the top's children and stops when a
+driver with a load has no parasitics (commit 664bc81). On top-22's views
+the differences then fell to the bank ports alone, with outputs up to
+33.4 ps late in the view and ``bank_rd_data``'s hold constraints up to
+9.9 ps low.
+
+Cause
+-----
+
+All of the remaining differences came from the lane's views, which were
+written under conditions that the top never gives a lane.
+
+* Clock edge. The views were timed with a 0 ps edge at the lane's clock
+  pin. The lane gate at the top drives it with 47.6 ps at SS, which makes
+  the lane's clock tree 12 ps later (every arc of lane-16's netlist moved
+  by 11 to 13 ps with a 47.6 ps edge).
+* Output load. OpenSTA reduces a net's parasitics with the port load that
+  is in place at the first timing after the SPEF is read, and keeps that
+  reduction when the load changes. The SDC's ``set_load 10`` came first,
+  so every output arc of the view below 10 fF held the 10 fF value. A
+  lane output in the top sees 1 to 5 fF. In one OpenSTA session,
+  ``cxa_out[28]`` read 405.9 ps at 2 fF and 429.2 ps at 10 fF with the
+  SPEF read after each load, and 429.2 ps at 2 fF without.
+* Variation. The views carried no on-chip variation, on the view that the
+  top derates the lane like a cell. The top derates the lane's delay arcs,
+  but no tool derates a timing check, so the 5% on the lane's own clock
+  tree and input paths was missing from every setup and hold constraint.
+
+Correction
+----------
+
+``flow/common/block_view.tcl`` now times every table at clock edges of 0,
+20, 40 and 80 ps, and ``block_view.py`` writes two-dimensional tables:
+constraints against the input's and the clock's transition, and output
+arcs against the clock's transition and the load. The SPEF is read again
+after each output load. The inputs are timed with the SDC's derates, and
+the outputs without. The view sessions leave the SDC's ``set_load`` out
+and count the port budgets from the clock port (``::clock_tree_built``
+unset), since a budget counted from the registers' mean arrival moves with
+the clock edge. ``scripts/view_arcs.tcl`` compares at the same points,
+with the SPEF read again after each load.
+
+One slow view of the lane now takes 12 min 26 s at 2 threads, against
+about 1 min before, most of it in the 29 SPEF reads.
+
+Results
+-------
+
+views-writer: the lane's views written from lane-16's final database by
+the new writer in a scratch folder, compared with lane-16's netlist by the
+new check.
+
+========  ========================  =========================  =========
+Corner    Outputs, view minus       Inputs, view minus         Verdict
+          netlist                   netlist
+========  ========================  =========================  =========
+SS        -0.45 to +0.14 ps         -0.43 to +0.35 ps          pass
+TT        -0.34 to +0.09 ps         -0.33 to +0.28 ps          pass
+FF        -0.29 to +0.16 ps         -0.28 to +0.24 ps          pass
+========  ========================  =========================  =========
+
+The same check on lane-16's earlier slow view fails 16,048 of its 17,772
+arcs: input setup up to 34.7 ps and hold up to 21.8 ps optimistic, and
+outputs at 2 fF up to 19.0 ps late.
+
+top-22's final database with the flow's SPEF, timed in OpenROAD with one
+corner loaded, on each set of lane views:
+
+==========================  ===================  ===================
+Worst slack                 Earlier lane views   New lane views
+==========================  ===================  ===================
+SS setup, any path          +12.92 ps            -2.20 ps
+SS setup into the lanes     +13.09 ps            -2.20 ps
+SS setup out of the lanes   +21.54 ps            +1.96 ps
+FF hold, any path           +1.64 ps             +1.64 ps
+FF hold into the lanes      +54.84 ps            +39.96 ps
+FF hold out of the lanes    +10.78 ps            +16.13 ps
+==========================  ===================  ===================
+
+The new worst path is ``g_column[5].u_slice.lane_rst_n[1]`` into lane 13's
+``rst_n``, which flat timing already missed by 7.6 ps on sign-off's SPEF
+(flat-22). With the new views, the top's sign-off and its ECO rounds,
+which read the routed lane's views, see the miss that flat timing sees.
+
+Not done: the top's views were not written or compared with the new
+writer, and no top was laid out on the new lane views. The lane's
+clock-tree views (``views_early.tcl``) use the same writer with the
+placement's estimate, which now runs again after each load, and were not
+timed.
