@@ -725,11 +725,17 @@ stops when a driver with a load has no parasitics.
      - -0.29 to +0.16 ps
      - -0.28 to +0.24 ps
    * - ``rop_top``
-     - SS, TT, FF
-     - not yet compared with these views
-     - not yet compared with these views
+     - SS
+     - the top's own outputs -0.47 to +2.13 ps, the lanes' bank outputs
+       +23.7 to +46.7 ps
+     - the top's own inputs -0.25 to +0.20 ps, ``bank_rd_data`` -5.8 to
+       +4.1 ps, the resets by their form
 
-The lane's rows are lane-16's views written by this writer (views-writer).
+The lane's rows are lane-16's views written by this writer (views-writer),
+and the top's are top-23's with those lane views (views-23). At the bank
+ports the netlist side loses the lanes' part of each net that crosses a
+lane's edge, since OpenSTA joins no parasitics across the hierarchy, so
+the top's row fails there.
 The same comparison fails 16,048 of the earlier slow view's 17,772 arcs. Before
 the netlist side read the lanes' SPEF, the top's netlist was timed with
 no wire inside the lanes, and views-22 reported differences of up to
@@ -738,11 +744,12 @@ no wire inside the lanes, and views-22 reported differences of up to
 Open items
 ----------
 
-The block is signed off. Release 1.0 (commit ``c4b2b4589d9c5c80abe2fa8e84ec2dc3ce9daaf6``) ran
-``make signoff`` from an empty build folder in a fresh clone with the
-release bars and gave SIGNOFF PASS at both levels, the top with 30 checks
-(top-sign-19) and the lane with 28 (lane-sign-13), and every own check
-passed on the final netlists (checks-19, flat-19, idle-19).
+Release 1.0 (commit ``c4b2b4589d9c5c80abe2fa8e84ec2dc3ce9daaf6``) is
+signed off: ``make signoff`` from an empty build folder in a fresh clone
+with the release bars gave SIGNOFF PASS at both levels, the top with 30
+checks (top-sign-19) and the lane with 28 (lane-sign-13), and every own
+check passed on the final netlists (checks-19, flat-19, idle-19). Main is
+not signed off.
 
 .. list-table::
    :header-rows: 1
@@ -751,30 +758,33 @@ passed on the final netlists (checks-19, flat-19, idle-19).
    * - Item
      - Figure and cause
      - Run
-   * - Timing views of release 1.0
-     - Release 1.0's views are the writer's own. The lane's earliest
-       clock-to-output arcs are 27.5 to 48.9 ps later than its routed
-       netlist's at SS and 14.7 to 26.2 ps at FF, which reads hold with
-       that much more margin wherever the lanes are timed on them. Time
-       hold at the bank ports on the netlist and SPEF.
-     - view-trace, view-fix
-   * - Input arcs at one slew
-     - The lane's input setup and hold arcs are single values at an input
-       slew of 0. On top-20 flat timing reads top to lane setup -62.0 ps at
-       SS (``op_data`` into lane 15) where the views pass, and the top's
-       view differs from its netlist by up to 61 ps at ``bank_rd_data``.
-       Time the lane inputs on the netlist and SPEF.
-     - flat-20, views-20
-   * - top-20 not signed off
-     - The top rebuilt on the corrected lane views misses setup by
-       20.2 ps at SS on one clock-gate enable, and its sign-off run was
-       stopped for lack of memory before its layout checks (Runs, The top
-       on the corrected lane views).
-     - top-sign-20
+   * - Timing views of release 1.0 and of main's databases
+     - These views were timed with a 0 ps clock edge at the lane's clock
+       pin, held the SDC's 10 fF at every smaller output load and carried
+       no on-chip variation on their constraints. On lane-16 the input
+       setup is optimistic by up to 34.7 ps and hold by up to 21.8 ps, and
+       the outputs at 2 fF are up to 19.0 ps late. Time the lane boundary
+       on views written by main's writer, or on the netlists.
+     - views-writer
+   * - Top clock-pin slew
+     - top-23's clocks check fails at TT, 166.3 ps on 9 of 10,076 pins,
+       behind buffers at the middle of leaf nets that run from slice to
+       slice. The balance round's grouped buffers have not been laid out.
+     - top-sign-23
+   * - Flat timing at the lane boundary
+     - Flat timing misses top to lane setup by 3.0 ps at SS on top-23, and
+       keeps only the top's part of each net that crosses a lane's edge.
+     - flat-23, views-writer
+   * - The top's views against its netlist
+     - The bank ports differ for the same loss of the lanes' wire, the
+       resets appear as setup against the clocks, and 14 earliest arcs of
+       ``pix_data`` and ``scan_out`` are up to 2.1 ps late. TT and FF were
+       compared only where the table above says so.
+     - views-23
    * - Figures not measured
      - The skew of the top's registers at TT and FF, the ``hclk`` tree
-       beyond its mean arrival, the length of a load at the shift clock,
-       and the top's own Liberty arcs against its netlist (views-20).
+       beyond its mean arrival, and the length of a load at the shift
+       clock.
      -
 
 The mutants check of sign-off also has an open fault of the installed

@@ -90,8 +90,52 @@ The new worst path is ``g_column[5].u_slice.lane_rst_n[1]`` into lane 13's
 (flat-22). With the new views, the top's sign-off and its ECO rounds,
 which read the routed lane's views, see the miss that flat timing sees.
 
-Not done: the top's views were not written or compared with the new
-writer, and no top was laid out on the new lane views. The lane's
-clock-tree views (``views_early.tcl``) use the same writer with the
-placement's estimate, which now runs again after each load, and were not
-timed.
+The top's views
+---------------
+
+views-23: the top's views written by the new writer from top-23's final
+database with the new lane views (45 min a corner at 2 threads, most of it
+in 41 reads of the top's SPEF), compared with top-23's netlist, lane-16's
+netlists and every SPEF by the new check.
+
+At SS, 54,103 of 104,520 arcs fail. All but 14 are at the lanes' edges or
+on the two resets:
+
+==================================  =================================
+Arcs                                View minus netlist
+==================================  =================================
+inputs into the top's registers     -0.25 to +0.20 ps
+outputs of the top's registers      -0.47 to +2.13 ps
+``bank_rd_data`` (into the lanes)   setup down to -5.8 ps, hold up to
+                                    +4.1 ps
+outputs that the lanes drive        +23.7 to +46.7 ps
+(``bank_*``)
+``rst_n``, ``hresetn`` setup        down to -651.5 ps and -105.5 ps
+==================================  =================================
+
+The 14 others are earliest arcs of ``pix_data`` (4) and ``scan_out`` (10)
+that are 1.1 to 2.1 ps later in the view, over the 1 ps allowed for hold.
+Their cause was not looked into.
+
+The bank ports are the netlist side's. OpenSTA joins no parasitics across
+a hierarchy: with ``read_spef -path`` for each lane, a net that crosses a
+lane's edge keeps only the top's part of its wire, and the lane's part is
+lost. Lane 0's clock shows it. The lane's own SPEF holds 8.24 fF on its
+``clk`` net, from the port to its two root buffers. Flat, the lane gate
+drives 4.5 fF with a 20.0 ps edge, and the root buffer's input sits at
+0.0 ps of wire; with the lane's view, the gate drives 13.5 fF with a
+47.6 ps edge. The lane's clock tree is then later by 11 to 13 ps in the
+view, and each bank output's own wire inside the lane is gone from the
+netlist. The resets are timed by ``set_max_delay`` alone, which the views
+can give only as setup constraints against the clocks, counted from the
+registers' clock arrival (648 ps at SS on ``clk``).
+
+The same loss of the lanes' wire holds for flat timing
+(``tests/checks/flat_timing.tcl``), which reads the netlists and SPEF the
+same way, so its figures at the lane boundary are not exact either.
+Joining the two levels' parasitics into one SPEF would mend both; it was
+not done here.
+
+Not done: no top was laid out on the new lane views, and the lane's
+clock-tree views (``views_early.tcl``), which use the same writer with the
+placement's estimate run again after each load, were not timed.
