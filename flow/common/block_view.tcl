@@ -12,10 +12,10 @@
 # the writer's tables, and the earliest go into a second arc from the same
 # clock pin, which min analysis takes because it is the smaller. The
 # session must hold one corner only. OpenSTA reduces a net's parasitics with
-# the port load set when the SPEF was read and keeps that reduction, so the
-# caller's command that reads the parasitics runs again after each new load.
-# Read once, every arc of the old views below the SDC's 10 fF was timed at
-# 10 fF.
+# the port load in place at its first timing after the SPEF is read, and
+# keeps that reduction, so the caller's command that reads the parasitics
+# runs again after each new load. Read once, every arc of the earlier views
+# below the SDC's 10 fF was timed at 10 fF.
 #
 # The writer also gives each input's setup and hold constraints as single
 # values at an input transition of 0, while a top drives a lane's inputs
@@ -26,8 +26,8 @@
 #
 # Both kinds of table also follow the transition at the clock pin. The
 # writer times the block with a clock edge of 0 ps, while the lane gate at
-# the top delivers 48 ps at SS, which makes the lane's clock tree 12 ps
-# later (views-23 against the netlists).
+# the top delivers 48 ps at SS, which makes the lane's clock tree 11 to 13 ps
+# later (views-writer).
 #
 # A top derates a block's arcs like any cell's, but no timing check, so the
 # input constraints carry the block's own on-chip variation (the derates
