@@ -730,6 +730,14 @@ stops when a driver with a load has no parasitics.
        +23.7 to +46.7 ps
      - the top's own inputs -0.25 to +0.20 ps, ``bank_rd_data`` -5.8 to
        +4.1 ps, the resets by their form
+   * - ``rop_top``
+     - TT
+     - -0.40 to +1.11 ps, bank outputs +16.4 to +34.4 ps
+     - -0.19 to +0.16 ps, ``bank_rd_data`` -4.6 to +3.8 ps
+   * - ``rop_top``
+     - FF
+     - -0.34 to +0.99 ps, bank outputs +12.4 to +27.5 ps
+     - -0.17 to +0.15 ps, ``bank_rd_data`` -3.9 to +3.3 ps
 
 The lane's rows are lane-16's views written by this writer (views-writer),
 and the top's are top-23's with those lane views (views-23). At the bank
@@ -778,8 +786,8 @@ not signed off.
    * - The top's views against its netlist
      - The bank ports differ for the same loss of the lanes' wire, the
        resets appear as setup against the clocks, and 14 earliest arcs of
-       ``pix_data`` and ``scan_out`` are up to 2.1 ps late. TT and FF were
-       compared only where the table above says so.
+       ``pix_data`` and ``scan_out`` are up to 2.1 ps late at SS (4 at TT,
+       none at FF).
      - views-23
    * - Figures not measured
      - The skew of the top's registers at TT and FF, the ``hclk`` tree

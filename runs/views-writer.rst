@@ -49,7 +49,11 @@ the clock edge. ``scripts/view_arcs.tcl`` compares at the same points,
 with the SPEF read again after each load.
 
 One slow view of the lane now takes 12 min 26 s at 2 threads, against
-about 1 min before, most of it in the 29 SPEF reads.
+about 1 min before, most of it in the 29 SPEF reads. ``make views-check``
+on a folder of lane-16's new views passed at every corner in 3 min 39 s,
+and ``views-check-fault-arc`` and ``views-check-fault-constraint`` caught
+their moved arc and lowered constraint on the two-dimensional tables
+(views-check-writer).
 
 Results
 -------
@@ -113,7 +117,13 @@ outputs that the lanes drive        +23.7 to +46.7 ps
 ``rst_n``, ``hresetn`` setup        down to -651.5 ps and -105.5 ps
 ==================================  =================================
 
-The 14 others are earliest arcs of ``pix_data`` (4) and ``scan_out`` (10)
+At TT, 54,554 arcs fail, and at FF 53,580, in the same places: the bank
+outputs +16.4 to +34.4 ps (TT) and +12.4 to +27.5 ps (FF) late in the view,
+``bank_rd_data`` within -4.6 to +3.8 ps, the top's own ports within
+-0.40 to +1.11 ps, and 4 earliest arcs over the 1 ps rule at TT, none at
+FF.
+
+At SS the 14 others are earliest arcs of ``pix_data`` (4) and ``scan_out`` (10)
 that are 1.1 to 2.1 ps later in the view, over the 1 ps allowed for hold.
 Their cause was not looked into.
 

@@ -94,7 +94,7 @@ describes each run):
 | Lane utilization, channels, slices | 58%, at most 12 um, within 2 um | 57.04%, 6.048 um, 0.000 um in all 16 lanes | checks-23 |
 | Idle power | at most 15% of full load | 11.13% (16.276 of 146.252 mW) | idle-23 |
 | Flat timing across both levels | met | not met: func SS top to lane setup -3.0 ps; func FF, shift SS and shift FF pass, hold +0.5 ps at FF; the lanes' part of each boundary net is left out | flat-23 |
-| Hand-off views against the netlists | within 3 ps or 1%, none optimistic for hold by more than 1 ps | lane (new writer): every arc at SS, TT and FF; top (new writer, SS): not met at the bank ports, where the netlist side loses the lanes' wire, and on 14 other earliest arcs by up to 2.1 ps | views-writer, views-23 |
+| Hand-off views against the netlists | within 3 ps or 1%, none optimistic for hold by more than 1 ps | lane (new writer): every arc at SS, TT and FF; top (new writer): not met at SS, TT and FF at the bank ports, where the netlist side loses the lanes' wire, and on up to 14 other earliest arcs by up to 2.1 ps | views-writer, views-23 |
 
 Release 1.0's figures follow. In its release run the top took 3 h 56 min
 from its first synthesis step to its GDS, and its sign-off 48 min at -j 11
