@@ -166,10 +166,26 @@ $(TOP_RESULTS)/5_4_repaired.odb: $(TOP_RESULTS)/5_4_balanced.odb $(call stamp,$(
 # The swap round changes masters in place on the routed repair and routes
 # nothing. top-16's repair round left setup 8.7 ps short on three inputs
 # behind their hold buffers and one driver 1.3 ps over the slew limit.
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_4_repaired.odb $(call stamp,$(TOP_STAMP)_eco)
+$(TOP_RESULTS)/5_4_swapped.odb: $(TOP_RESULTS)/5_4_repaired.odb $(call stamp,$(TOP_STAMP)_eco)
 	$(TOP_ORFS) vars
 	$(top_eco_scripts)
-	$(call top_eco_rounds,extract:5_4_repaired:5_4_repaired:5_route swap:5_4_repaired:5_4_repaired:5_route)
+	$(call top_eco_rounds,extract:5_4_repaired:5_4_repaired:5_4_swapped swap:5_4_repaired:5_4_repaired:5_4_swapped)
+
+# The trim round takes hold buffers off paths that still miss setup where
+# their hold allows, and routes again only if it took one off. top-25's
+# swap round left three bank inputs 6.7 ps short behind four hold buffers
+# each, with 136 ps of hold at FF.
+$(eval $(call stamp_rule,$(TOP_STAMP)_trim,$(TOP_FLOW)/eco_trim.tcl))
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_4_swapped.odb $(call stamp,$(TOP_STAMP)_trim)
+	$(TOP_ORFS) vars
+	$(top_eco_scripts)
+	cp $(TOP_FLOW)/eco_trim.tcl $(TOP_WORK)/scripts/
+	$(call top_eco_rounds,extract:5_4_swapped:5_4_swapped:5_route)
+	set -o pipefail; cd $(FLOW_HOME) && bash -c ". $(TOP_VARS) && ECO_INPUT=5_4_swapped.odb \
+	  ECO_INPUT_SDC=5_4_swapped.sdc ECO_OUTPUT=5_route.odb ECO_SDC=$(TOP_SDC) ECO_EARLY_VIEWS=$(TOP_LANE_DIR) \
+	  ECO_LANE_VIEWS=$(TOP_LANE_ROUTED) ECO_HOLD_MARGIN=15 \
+	  openroad -no_splash -exit -threads $(TOP_LATE_CORES) $(TOP_WORK)/scripts/eco_trim.tcl" 2>&1 \
+	  | tee $(TOP_LOGS)/5_4_eco_trim_5_route.log
 
 # Final: metal fill, the final report with extracted parasitics, and
 # the GDS merged with the lane's
