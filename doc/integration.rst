@@ -756,8 +756,10 @@ Release 1.0 (commit ``c4b2b4589d9c5c80abe2fa8e84ec2dc3ce9daaf6``) is
 signed off: ``make signoff`` from an empty build folder in a fresh clone
 with the release bars gave SIGNOFF PASS at both levels, the top with 30
 checks (top-sign-19) and the lane with 28 (lane-sign-13), and every own
-check passed on the final netlists (checks-19, flat-19, idle-19). Main is
-not signed off.
+check passed on the final netlists (checks-19, flat-19, idle-19). On main,
+the lane (lane-16) and the top (top-26, commit 0157aa5) each give SIGNOFF
+PASS (lane-sign-15, top-sign-26), but main has had no release run from an
+empty build folder, and its top's views were not written again.
 
 .. list-table::
    :header-rows: 1
@@ -774,15 +776,11 @@ not signed off.
        the outputs at 2 fF are up to 19.0 ps late. Time the lane boundary
        on views written by main's writer, or on the netlists.
      - views-writer
-   * - Top clock-pin slew
-     - top-23's clocks check fails at TT, 166.3 ps on 9 of 10,076 pins,
-       behind buffers at the middle of leaf nets that run from slice to
-       slice. The balance round's grouped buffers have not been laid out.
-     - top-sign-23
    * - Flat timing at the lane boundary
-     - Flat timing misses top to lane setup by 3.0 ps at SS on top-23, and
-       keeps only the top's part of each net that crosses a lane's edge.
-     - flat-23, views-writer
+     - Flat timing passes on top-26 (setup +4.9 ps at SS, hold +2.1 ps at
+       FF), but keeps only the top's part of each net that crosses a
+       lane's edge, so its figures at the lane boundary are not exact.
+     - flat-26, views-writer
    * - The top's views against its netlist
      - The bank ports differ for the same loss of the lanes' wire, the
        resets appear as setup against the clocks, and 14 earliest arcs of

@@ -31,16 +31,16 @@ rop_top,bench_resolve_px_per_cycle,16
 rop_top,bench_sample_px_per_cycle,16
 rop_top,bench_seam_only_cycles,331
 rop_top,bench_seam_quads,607
-rop_top,cell_area_um2,9387.67
+rop_top,cell_area_um2,9393.11
 rop_top,core_area_um2,202633
 rop_top,die_area_um2,204529
 rop_top,excepted_endpoints,794
 rop_top,exceptions,15
-rop_top,hold_slack_ns,0.000502
+rop_top,hold_slack_ns,0.002114
 rop_top,max_delays_ns,0.943
 rop_top,period_ns,0.943
-rop_top,power_mw,142.627
-rop_top,setup_slack_ns,0.008392
+rop_top,power_mw,142.604
+rop_top,setup_slack_ns,0.012574
 rop_top,synth_cells,38752
 rop_top,timed_endpoints,62875
-rop_top,wire_length_um,1.08169e+06
+rop_top,wire_length_um,1.08175e+06

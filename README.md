@@ -7,12 +7,13 @@ quad), then resolves every tile to RGBA8 pixels for the write-back
 compressor. It is built on ASAP7 for 1.06 GHz as sixteen hardened lanes
 (`rop_lane`) inside a control top (`rop_top`).
 
-![Cells of the routed top (top-23): lanes light blue, logic grey, registers blue, pins orange](doc/images/top23_cells.png)
+![Cells of the routed top (top-26): lanes light blue, logic grey, registers blue, pins orange](doc/images/top26_cells.png)
 
-The cells of top-23's final database (make top-pictures): two rows of eight
+The cells of top-26's final database (make top-pictures): two rows of eight
 lanes and the control stripe between them. doc/images/top22_congestion_grt.png
-is the global-route congestion of top-22, whose global routes top-23 kept.
-Its worst grid cell reads 189%, and global routing had no overflow. doc/images/top5_routed.png shows an earlier
+is the global-route congestion of top-22, whose database top-26's ECO
+rounds started from. Its worst grid cell reads 189%, and global routing had
+no overflow. doc/images/top5_routed.png shows an earlier
 top's wiring from its GDS, doc/images/lane9_routed.png one routed lane (M2
 to M6) and doc/images/lane9_cells.png its cells, with the resolve slice
 registers in red. The pictures of cells of lane-13 and lane-14 equal
@@ -21,24 +22,21 @@ and its picture was not compared.
 
 ## Targets and results
 
-Main is not a release, and its top is not signed off. Since release 1.0 it
-takes after a core reset only a settings group that the register file sent
-after the reset ended (runs/reset-settings.rst), times chain 0's hop from
-`clk` to `hclk` in shift mode, and writes the hand-off views with measured
-output arcs and with input constraints as tables. lane-16 (commit 278d639)
-passes sign-off with 28 checks (lane-sign-15). top-23 is top-22's database
-(commit 256006f's RTL) from its filler stage, with the ECO rounds run again
-at commit 78f827a to mend top-22's clock-pin slew (runs/top-23.rst). Its
-sign-off (top-sign-23) passes 28 checks, slack at every corner among them,
-but its clocks check fails on clock-pin slew at TT: 166.3 ps at
-`g_column[4].u_slice.lane_hold[1]`, 9 of 10,076 pins over 60 ps, behind
-the buffers that the new step of the balance round put at the middle of
-leaf nets that run from slice to slice. Commit bad7ec7 buffers each group
-of sinks within 12 um of a slow pin instead, and no layout has run it yet.
-Every own check passes on top-23 (checks-23, idle-23) but flat timing,
-which misses top to lane setup by 3.0 ps at SS from that same register
-(flat-23). The table gives their figures. No release run of main has been
-made.
+Main is not a release. Since release 1.0 it takes after a core reset only
+a settings group that the register file sent after the reset ended
+(runs/reset-settings.rst), times chain 0's hop from `clk` to `hclk` in
+shift mode, and writes the hand-off views with measured output arcs and
+with input constraints as tables. lane-16 (commit 278d639) passes sign-off
+with 28 checks (lane-sign-15). top-26 is top-22's database (flow 3fb7f0f,
+commit 256006f's RTL, which main still has) from its filler stage, with
+the ECO rounds run again at commit 42e5f39 on lane-16's new views and the
+trim round of commit dc4ea26 (runs/top-25.rst). Its sign-off at commit
+0157aa5 (top-sign-26) gives SIGNOFF PASS with 29 checks, and every own
+check passes on it (checks-26, idle-26, flat-26). The table gives their
+figures. No `make signoff` of main from an empty build
+folder has been made, so the top that `make` builds at main's head is not
+this one: it starts from synthesis on the lane's new views (top-24, laid
+out only to global route).
 
 The hand-off views were found to be optimistic at the lanes
 (runs/views-writer.rst). The lane's views were written with a 0 ps clock
@@ -50,8 +48,9 @@ on the new ones, on the path that flat timing missed. Commit a3117e1
 writes the views at clock transitions of 0 to 80 ps, reads the SPEF again
 after each load and carries the block's variation in the constraints, and
 lane-16's new views agree with its netlist within 0.45 ps at every corner.
-lane-16's and top-23's databases and sign-off used the earlier views, so
-`make` at main's head rebuilds the top on the new ones.
+top-26's ECO rounds and its sign-off read the new views, while its
+placement, clock tree and first routes are top-22's, built on the earlier
+clock-tree views.
 
 Release 1.0 is commit c4b2b4589d9c5c80abe2fa8e84ec2dc3ce9daaf6 (c4b2b45), and it is signed off. One
 `make -j2 signoff` with `SIGNOFF_ARGS=--release`, from an empty build
@@ -67,33 +66,36 @@ The top's flow balances its clock leaves at the tree and again once routed
 of the RTL beside its scan input (runs/top-scan.rst), holds a fanout limit
 of 32 in the lane's flow constraints (runs/slew.rst), and holds the output
 FIFO's beat counter beside `pix_ready` (runs/top-placement.rst). Its timing
-ECO runs three rounds from copies of their scripts (runs/timing-eco.rst).
+ECO runs four rounds from copies of their scripts (runs/timing-eco.rst).
 The balance round balances the routed clock tree and buffers each group of
 sinks within 12 um of a clock pin over 50 ps at SS. The repair round swaps setup paths to SLVT, repairs slew
 and hold (to 15 ps, and 30 ps more at the core inputs, since flat timing
 counts their budgets from a mean 21 ps earlier, runs/lane-to-top.rst), and
 routes every net again from its guides. The swap round then takes the
-last setup and slew misses to SLVT in place and routes nothing.
+last setup and slew misses to SLVT in place and routes nothing. The trim
+round takes a hold buffer off each path that still misses setup where the
+hold through it keeps 15 ps at FF without it, and then routes every net
+again (runs/top-25.rst).
 
-Main's figures, from lane-16 and top-23 (runs/top-23.rst; runs/runs.rst
+Main's figures, from lane-16 and top-26 (runs/top-25.rst; runs/runs.rst
 describes each run):
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Bench runs against the model | every run passes | top: all ten runs, reset_settings among them, on the RTL and the netlists (gatesim 20 of 20 items); lane: bench and gatesim pass | function-21, top-sign-23, lane-sign-15 |
-| Mutants caught | 26 of 30, and 14 of 20 in control | top 27 of 30 and 19 of 20; lane 28 of 30 and 20 of 20 | top-sign-23, lane-sign-15 |
-| Coverage | 90% of lines and branches | 100% of both at both levels | top-sign-23, lane-sign-15 |
+| Bench runs against the model | every run passes | top: all ten runs, reset_settings among them, on the RTL and the netlists (gatesim 20 of 20 items); lane: bench and gatesim pass | function-21, top-sign-26, lane-sign-15 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | top 27 of 30 and 19 of 20; lane 28 of 30 and 20 of 20 | top-sign-26, lane-sign-15 |
+| Coverage | 90% of lines and branches | 100% of both at both levels | top-sign-26, lane-sign-15 |
 | Lane timing, 0.943 ns | setup and hold slack at least 0 at sign-off | setup +4.1 ps at SS, hold +6.8 ps at FF, as lane-sign-14 | lane-sign-15 |
-| Top timing, 0.943 ns | setup and hold slack at least 0 at sign-off, every corner | setup +8.4 ps at SS, +106.9 ps at TT, +154.3 ps at FF; hold +27.5 ps at SS, +19.3 ps at TT, +0.5 ps at FF; shift setup at least +739.9 ps, hold +0.5 ps at FF, all on the lane's earlier views | top-sign-23 |
-| Top clock | port registers within 47.15 ps of the mean; clock-pin slew at most 60 ps at TT | port registers within 44.5 ps at SS; clock-pin slew not met: 166.3 ps on 9 of 10,076 pins | top-sign-23 |
-| Chain 0's hop in shift | timed with `hclk` rising with `clk` | 4,155 ps of setup and 5,596 ps of hold at SS before the ECO rounds of top-22, so `hclk` within 4 ns of `clk`; flush passes at +4 and -4 ns | top-22, checks-23 |
-| Top cells, own | 36,000 locked, netlist 1.5 times | 67,535 instances in the final netlist (lanes counted once each), 18,331 of them hold delay cells; sign-off's size check passes | top-23, top-sign-23 |
-| SLVT share | at most 25% at each level | lane 6.35%, top 8.14% | checks-23 |
-| Scan chains | 4 a lane, 16 at the top, all flushed | lane 4, top 16 (4,809 flops in chain 0) | checks-23 |
-| No unknown control output after reset | none | lane 0 of 3, top 0 of 53 | checks-23 |
-| Lane utilization, channels, slices | 58%, at most 12 um, within 2 um | 57.04%, 6.048 um, 0.000 um in all 16 lanes | checks-23 |
-| Idle power | at most 15% of full load | 11.13% (16.276 of 146.252 mW) | idle-23 |
-| Flat timing across both levels | met | not met: func SS top to lane setup -3.0 ps; func FF, shift SS and shift FF pass, hold +0.5 ps at FF; the lanes' part of each boundary net is left out | flat-23 |
+| Top timing, 0.943 ns | setup and hold slack at least 0 at sign-off, every corner | setup +12.6 ps at SS, +112.7 ps at TT, +161.5 ps at FF; hold +25.7 ps at SS, +20.8 ps at TT, +2.1 ps at FF; shift setup at least +737.1 ps, hold +2.1 ps at FF, all on the lane's new views | top-sign-26 |
+| Top clock | port registers within 47.15 ps of the mean; clock-pin slew at most 60 ps at TT | port registers within 44.9 ps (FF); clock-pin slew 49.6 ps at TT, 0 of 10,076 pins over | top-sign-26 |
+| Chain 0's hop in shift | timed with `hclk` rising with `clk` | 4,155 ps of setup and 5,596 ps of hold at SS before the ECO rounds of top-22, so `hclk` within 4 ns of `clk`; flush passes at +4 and -4 ns | top-22, checks-26 |
+| Top cells, own | 36,000 locked, netlist 1.5 times | 67,616 instances in the final netlist (lanes counted once each), 18,404 of them hold delay cells; sign-off's size check passes (35,770 cells, buffers and ties aside) | top-26, top-sign-26 |
+| SLVT share | at most 25% at each level | lane 6.35%, top 8.24% | checks-26 |
+| Scan chains | 4 a lane, 16 at the top, all flushed | lane 4, top 16 (4,809 flops in chain 0), also with `hclk` 4 ns after and before `clk` | checks-26 |
+| No unknown control output after reset | none | lane 0 of 3, top 0 of 53 | checks-26 |
+| Lane utilization, channels, slices | 58%, at most 12 um, within 2 um | 57.04%, 6.048 um, 0.000 um in all 16 lanes | checks-26 |
+| Idle power | at most 15% of full load | 11.12% (16.264 of 146.231 mW) | idle-26 |
+| Flat timing across both levels | met | met in all four sessions: func setup +4.9 ps at SS (top to lane, `bank_rd_data` into lane 15), hold +2.1 ps at FF in both modes; the lanes' part of each boundary net is left out | flat-26 |
 | Hand-off views against the netlists | within 3 ps or 1%, none optimistic for hold by more than 1 ps | lane (new writer): every arc at SS, TT and FF; top (new writer): not met at SS, TT and FF at the bank ports, where the netlist side loses the lanes' wire, and on up to 14 other earliest arcs by up to 2.1 ps | views-writer, views-23 |
 
 Release 1.0's figures follow. In its release run the top took 3 h 56 min
@@ -130,22 +132,18 @@ quotes.
 | Idle power | at most 15% of full load | 11.01% (16.08 of 146.04 mW; lanes 8.19% of 116.04 mW, top 21.93% of 29.99 mW) on top-19's and lane-14's final netlists with the flow's SPEF, every pin annotated | idle-19 |
 | Flat timing across both levels | met | met in all four sessions: func setup +6.9 ps at SS, hold +6.2 ps at FF in both modes; lane to top +42.6 ps setup and +27.1 ps hold, top to lane +6.9 ps and +37.5 ps | flat-19 |
 
-What is open, and what weakens the result (signoff/pending): the top's
-clock-pin slew at TT (166.3 ps against 60 on 9 pins, top-sign-23), whose
-fix in the balance round has not been laid out; flat timing misses top to
-lane setup by 3.0 ps at SS from the register behind the slowest of those
-pins (flat-23), and it keeps only the top's part of each net that crosses a
-lane's edge, since OpenSTA joins no parasitics across the hierarchy, so its
-figures at the lane boundary are not exact; the top's views disagree with
-its netlist at the bank ports for the same reason, the resets appear in
-them as setup against the clocks, and 14 earliest arcs of `pix_data` and
-`scan_out` are up to 2.1 ps late (views-23); top-23 and its sign-off used
-the lane's earlier, optimistic views, and no top has been laid out on the
-new ones. The writer's faults stay listed under `view-writer`. The two
+What is open, and what weakens the result (signoff/pending): flat timing
+keeps only the top's part of each net that crosses a lane's edge, since
+OpenSTA joins no parasitics across the hierarchy, so its figures at the
+lane boundary are not exact; the top's views disagree with its netlist at
+the bank ports for the same reason, the resets appear in them as setup
+against the clocks, and 14 earliest arcs of `pix_data` and `scan_out` are
+up to 2.1 ps late (views-23, on top-23, since top-26's views were not
+written). The writer's faults stay listed under `view-writer`. The two
 'tool:' rows, on the mutants check's empty black-box file, stay open, and
-nothing failed under them in top-sign-23. Release 1.0 stays the signed-off
-release. The lane is deterministic at a pinned thread count: lane-16
-repeated every sign-off figure of lane-15.
+nothing failed under them in top-sign-26. Release 1.0 stays the
+signed-off release. The lane is deterministic at a pinned thread count:
+lane-16 repeated every sign-off figure of lane-15.
 
 ## Tools
 
