@@ -37,15 +37,17 @@ The balance round found 13 clock nets with a pin over 50 ps at SS and put
     [INFO FLW-0199] routed clock balance: clknet_4_13_0_g_column[5].u_slice.data_clk, 16 sinks within 12 um of g_column[5].u_slice.set_data[23]$_DFF_P_/CLK behind a BUFx12f_ASAP7_75t_L at 404.314 190.468
     [INFO FLW-0198] routed clock balance: 19 buffers on 13 clock nets with a clock pin over 50 ps at SS
 
-``clknet_leaf_24_clk_regs``, the leaf that failed on top-23, got four of
-them, at slices 0, 1, 3 and 4. On the balance round's routed database with
+``clknet_leaf_24_clk_regs``, the leaf of the ``lane_hold`` and
+``lane_rst_n`` registers whose pins failed on top-23, got four of them, at
+slices 0, 1, 3 and 4. On the balance round's routed database with
 the next round's extraction, no clock pin read over 47.2 ps at TT (two
 over 45 ps: ``g_column[7].u_slice.lane_hold[1]`` and the data gate of
 slice 5), and the same held on the final database with the flow's SPEF
 (47.19 ps).
 
-The repair round read setup -62.2 ps on its extraction, on the new lane
-views, and took 1,596 cells to SLVT (to +8.5 ps). It then inserted 315
+The repair round read setup -62.2 ps on its extraction, with the new lane
+views and the new clock buffers in place (the two effects were not
+separated), and took 1,596 cells to SLVT (to +8.5 ps). It then inserted 315
 hold buffers. The swap round took 41 more cells to SLVT and left three
 bank inputs short::
 
