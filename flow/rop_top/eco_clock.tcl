@@ -241,6 +241,7 @@ proc balance_routed_clock {middles} {
     [expr {[dict get $offsets slow] * 1e12}] [expr {[dict get $offsets fast] * 1e12}] \
     $best [expr {$pad_top ? "top" : "lane"}] [expr {$best_worst * 1e12}]]
   buffer_slow_clock_pins
+  buffer_slow_tree_inputs
   foreach name $::clock_balance::added {
     [sta::sta_to_db_inst [get_cells $name]] setPlacementStatus PLACED
   }
@@ -260,7 +261,6 @@ proc balance_routed_clock {middles} {
 # limit is 50 ps at SS, which leaves room for the route after it.
 proc buffer_slow_clock_pins {} {
   set limit [sta::time_sta_ui 50e-12]
-  set radius [ord::microns_to_dbu 12]
   set slow [dict create]
   foreach pin [get_pins -hierarchical */CLK] {
     set slew [get_property $pin slew_max]
@@ -276,35 +276,84 @@ proc buffer_slow_clock_pins {} {
       lappend sinks [list [get_full_name $pin] [expr {([$box xMin] + [$box xMax]) / 2}] \
         [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
-    set taken [dict create]
-    foreach seed [lsort -real -decreasing -index 1 $pins] {
-      set seed [lindex $seed 0]
-      if {[dict exists $taken $seed]} {
-        continue
-      }
-      lassign [lsearch -inline -exact -index 0 $sinks $seed] -> seed_x seed_y
-      set group {}
-      set x 0
-      set y 0
-      foreach sink $sinks {
-        lassign $sink pin sink_x sink_y
-        if {![dict exists $taken $pin] && abs($sink_x - $seed_x) + abs($sink_y - $seed_y) <= $radius} {
-          lappend group $pin
-          dict set taken $pin 1
-          set x [expr {$x + $sink_x}]
-          set y [expr {$y + $sink_y}]
-        }
-      }
-      set count [llength $group]
-      set location [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]]
-      set master [expr {$count > 4 ? "BUFx12f_ASAP7_75t_L" : $::clock_balance::master}]
-      set label slew[incr ::clock_balance::serial]
-      set buffer [insert_buffer -buffer_cell $master -load_pins $group \
-        -buffer_name clk_balance_$label -net_name clk_balance_net_$label -location $location]
-      lappend ::clock_balance::added [get_full_name $buffer]
-      incr buffers
-      utl::info FLW 199 "routed clock balance: $name, $count sinks within 12 um of $seed behind a $master at $location"
-    }
+    incr buffers [::clock_balance::buffer_groups $name $sinks $pins $::clock_balance::master]
   }
   utl::info FLW 198 "routed clock balance: $buffers buffers on [dict size $slow] clock nets with a clock pin over 50 ps at SS"
+}
+
+# One buffer at the middle of each group of sinks within 12 um of a slow
+# pin, the slowest first. Groups of more than four take a BUFx12f.
+proc ::clock_balance::buffer_groups {name sinks pins master} {
+  set radius [ord::microns_to_dbu 12]
+  set taken [dict create]
+  set buffers 0
+  foreach seed [lsort -real -decreasing -index 1 $pins] {
+    set seed [lindex $seed 0]
+    if {[dict exists $taken $seed]} {
+      continue
+    }
+    lassign [lsearch -inline -exact -index 0 $sinks $seed] -> seed_x seed_y
+    set group {}
+    set x 0
+    set y 0
+    foreach sink $sinks {
+      lassign $sink pin sink_x sink_y
+      if {![dict exists $taken $pin] && abs($sink_x - $seed_x) + abs($sink_y - $seed_y) <= $radius} {
+        lappend group $pin
+        dict set taken $pin 1
+        set x [expr {$x + $sink_x}]
+        set y [expr {$y + $sink_y}]
+      }
+    }
+    set count [llength $group]
+    set location [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]]
+    set group_master [expr {$count > 4 ? "BUFx12f_ASAP7_75t_L" : $master}]
+    set label slew[incr ::clock_balance::serial]
+    set buffer [insert_buffer -buffer_cell $group_master -load_pins $group \
+      -buffer_name clk_balance_$label -net_name clk_balance_net_$label -location $location]
+    lappend ::clock_balance::added [get_full_name $buffer]
+    incr buffers
+    utl::info FLW 199 "routed clock balance: $name, $count sinks within 12 um of $seed behind a $group_master at $location"
+  }
+  return $buffers
+}
+
+# Tree buffers over the slew limit
+# The tree builder can leave one of its own buffers driving leaf buffers
+# far away. On top-27 a BUFx24 in the west column drove ten leaf buffers up
+# to 95 um off, on 4.7 kOhm and 74 fF of net, and their inputs read up to
+# 332 ps at FF against the library's 320. FF is the worse corner there,
+# since its pin capacitance is higher and the wire's resistance the same.
+# Inputs of the tree's buffers over 250 ps at either corner are grouped
+# like the clock pins above, behind a BUFx12f each, so that the long wire
+# carries a few pin loads. The repair round then times the new arrivals.
+proc buffer_slow_tree_inputs {} {
+  set limit [sta::time_sta_ui 250e-12]
+  set buffers 0
+  set nets 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set sinks {}
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)x} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set pin [$inst getName]/[[$iterm getMTerm] getName]
+      set box [$inst getBBox]
+      lappend sinks [list $pin [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      set slew [get_property [sta::find_pin $pin] slew_max]
+      if {$slew ne "" && $slew > $limit} {
+        lappend pins [list $pin $slew]
+      }
+    }
+    if {[llength $pins]} {
+      incr nets
+      incr buffers [::clock_balance::buffer_groups [$net getName] $sinks $pins BUFx12f_ASAP7_75t_L]
+    }
+  }
+  utl::info FLW 216 "routed clock balance: $buffers buffers on $nets clock nets with a tree buffer input over 250 ps"
 }
