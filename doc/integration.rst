@@ -757,9 +757,12 @@ signed off: ``make signoff`` from an empty build folder in a fresh clone
 with the release bars gave SIGNOFF PASS at both levels, the top with 30
 checks (top-sign-19) and the lane with 28 (lane-sign-13), and every own
 check passed on the final netlists (checks-19, flat-19, idle-19). On main,
-the lane (lane-16) and the top (top-26, commit 0157aa5) each give SIGNOFF
-PASS (lane-sign-15, top-sign-26), but main has had no release run from an
-empty build folder, and its top's views were not written again.
+one ``make signoff`` from an empty build folder (commit 3805907) built
+lane-17 and top-27. The lane gives SIGNOFF PASS (lane-sign-16), while the
+top fails at FF on four clock-tree pins over the slew limit (331.6 ps) and
+on one scan input 1.1 ps short of hold, both under one net of its clock
+tree (top-sign-27). top-26, which ``make`` does not rebuild, gives SIGNOFF
+PASS on main's RTL (top-sign-26). Neither top's views were written.
 
 .. list-table::
    :header-rows: 1

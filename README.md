@@ -26,17 +26,20 @@ Main is not a release. Since release 1.0 it takes after a core reset only
 a settings group that the register file sent after the reset ended
 (runs/reset-settings.rst), times chain 0's hop from `clk` to `hclk` in
 shift mode, and writes the hand-off views with measured output arcs and
-with input constraints as tables. lane-16 (commit 278d639) passes sign-off
-with 28 checks (lane-sign-15). top-26 is top-22's database (flow 3fb7f0f,
-commit 256006f's RTL, which main still has) from its filler stage, with
-the ECO rounds run again at commit 42e5f39 on lane-16's new views and the
-trim round of commit dc4ea26 (runs/top-25.rst). Its sign-off at commit
-0157aa5 (top-sign-26) gives SIGNOFF PASS with 29 checks, and every own
-check passes on it (checks-26, idle-26, flat-26). The table gives their
-figures. No `make signoff` of main from an empty build
-folder has been made, so the top that `make` builds at main's head is not
-this one: it starts from synthesis on the lane's new views (top-24, laid
-out only to global route).
+with input constraints as tables. One `make signoff` of commit 3805907,
+in a fresh clone with an empty build folder, built lane-17 and top-27 to
+GDS with every ECO round (runs/signoff-run-2.rst). The lane passes
+sign-off with the figures of lane-sign-15 (lane-sign-16), and every own
+check on the routed levels passes (checks-27, idle-27). The top fails
+sign-off at FF on two items under one net of its clock tree (top-sign-27):
+four leaf buffer inputs read up to 331.6 ps against the 320 ps slew limit,
+and one scan input clocked from them misses hold by 1.1 ps. The balance
+round now buffers such tree inputs, and no build from
+an empty folder has been made with it yet, so flat timing and the top's
+views of a make-built main are still to come. top-26 gives SIGNOFF PASS
+with 29 checks on main's RTL (top-sign-26), but it is top-22's database
+with the ECO rounds run again, which `make` does not rebuild. The table
+gives the figures of lane-16 and top-26.
 
 The hand-off views were found to be optimistic at the lanes
 (runs/views-writer.rst). The lane's views were written with a 0 ps clock
@@ -132,18 +135,20 @@ quotes.
 | Idle power | at most 15% of full load | 11.01% (16.08 of 146.04 mW; lanes 8.19% of 116.04 mW, top 21.93% of 29.99 mW) on top-19's and lane-14's final netlists with the flow's SPEF, every pin annotated | idle-19 |
 | Flat timing across both levels | met | met in all four sessions: func setup +6.9 ps at SS, hold +6.2 ps at FF in both modes; lane to top +42.6 ps setup and +27.1 ps hold, top to lane +6.9 ps and +37.5 ps | flat-19 |
 
-What is open, and what weakens the result (signoff/pending): flat timing
+What is open, and what weakens the result (signoff/pending): top-27's
+slew and hold misses at FF, in both modes, with their figures; flat timing
 keeps only the top's part of each net that crosses a lane's edge, since
 OpenSTA joins no parasitics across the hierarchy, so its figures at the
 lane boundary are not exact; the top's views disagree with its netlist at
 the bank ports for the same reason, the resets appear in them as setup
 against the clocks, and 14 earliest arcs of `pix_data` and `scan_out` are
-up to 2.1 ps late (views-23, on top-23, since top-26's views were not
-written). The writer's faults stay listed under `view-writer`. The two
-'tool:' rows, on the mutants check's empty black-box file, stay open, and
-nothing failed under them in top-sign-26. Release 1.0 stays the
-signed-off release. The lane is deterministic at a pinned thread count:
-lane-16 repeated every sign-off figure of lane-15.
+up to 2.1 ps late (views-23, on top-23, since neither top-26's nor
+top-27's views were written). The writer's faults stay listed under
+`view-writer`. The two 'tool:' rows, on the mutants check's empty
+black-box file, stay open, and nothing failed under them in top-sign-27.
+Release 1.0 stays the signed-off release. The lane is deterministic at a
+pinned thread count: lane-17 repeated lane-16's netlist and views byte
+for byte and every sign-off figure of lane-15.
 
 ## Tools
 
