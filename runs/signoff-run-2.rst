@@ -123,15 +123,41 @@ group inputs to 123 to 166 ps and those leaf inputs to 10 to 15 ps, and
 those leaves came 27 to 39 ps earlier. That is an estimate on the
 unrouted change and not a routed result.
 
-A trial of the changed round started on a copy of top-27's build folder,
-from its filler database, at 14 threads beside top-sign-27. The balance
-round repeated top-27's balance and then added the four buffers::
+A trial of the changed round (top-28) then ran on a copy of top-27's build folder,
+from its filler database, at 14 threads, through the repair, swap and
+trim rounds and the final stage (``make -o signoff-lane signoff-top`` in
+a clone of commit 1f35f24, whose stamps matched top-27's up to the ECO
+rounds). The balance round repeated top-27's balance and then added the
+four buffers::
 
     [INFO FLW-0199] routed clock balance: clknet_2_1_0_u_beat_decoder.beat_clk, 3 sinks within 12 um of clkbuf_leaf_44_u_beat_decoder.beat_clk/A behind a BUFx12f_ASAP7_75t_L at 90.846 73.755
     [INFO FLW-0216] routed clock balance: 4 buffers on 1 clock nets with a tree buffer input over 250 ps
 
-Its route and the later rounds had not ended when this record was
-written, so nothing here shows the fix on a routed database.
+On the balanced database with the repair round's extraction, no input of
+a tree buffer on that net read over 150 ps at FF, and the worst tree
+buffer input on the die read 212.1 ps (``clk_reset_tap``). The leaves'
+earlier clock took the balance round's hold to -53.7 ps (top-27: -21.1
+ps), and the repair round inserted 318 hold buffers (top-27: 273). Its
+route ended at 0 violations after 9 passes, the swap round read setup
++6.3 ps and hold +6.0 ps (top-27: +10.5 and +4.0), and the trim round
+took nothing. ``signoff run --only parasitics,corners,slack,electrical``
+on the trial's final database (top-sign-28, its own ``--out``) then read::
+
+    PASS  slack        30 of 30 items passed, 154 s
+    FAIL  electrical   11 of 13 items passed, 153 s
+            fail slew/func/SS: 1 pins over; worst place16063/Y 0.33 ns (at most 0.32)
+    figures: period_ns=0.943 setup_slack_ns=0.006314 hold_slack_ns=0.00629
+
+So both of top-27's misses are mended there: hold +6.3 ps at FF, the
+worst slew at FF 264.8 ps, and setup +6.3 ps at SS. One data driver is
+over instead, in both modes at SS. ``place16063`` (a BUFx2) read 387 ps
+before the repair round in top-27 and in the trial alike; the repair
+round mended it in top-27, but in the trial its route left it at 387.7
+ps, and the swap round, which can only change a cell's threshold
+voltage, took it to SLVT and 330.0 ps. A driver that needs a larger cell
+after the repair round's route has no round that can mend it, and that
+is the next fault to remove. The trial ran no other check, and its
+figures come from a build that was not made from an empty folder.
 
 Stage times
 -----------

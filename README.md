@@ -34,9 +34,12 @@ check on the routed levels passes (checks-27, idle-27). The top fails
 sign-off at FF on two items under one net of its clock tree (top-sign-27):
 four leaf buffer inputs read up to 331.6 ps against the 320 ps slew limit,
 and one scan input clocked from them misses hold by 1.1 ps. The balance
-round now buffers such tree inputs, and no build from
-an empty folder has been made with it yet, so flat timing and the top's
-views of a make-built main are still to come. top-26 gives SIGNOFF PASS
+round now buffers such tree inputs. On top-27's database that mends both
+misses (top-28: hold +6.3 ps at FF, slew 264.8 ps at FF), but one data
+driver then reads 330 ps at SS, which no round after the repair round's
+route can mend. No build from an empty folder has been made with the
+change yet, so flat timing and the top's views of a make-built main are
+still to come. top-26 gives SIGNOFF PASS
 with 29 checks on main's RTL (top-sign-26), but it is top-22's database
 with the ECO rounds run again, which `make` does not rebuild. The table
 gives the figures of lane-16 and top-26.
